@@ -1,0 +1,495 @@
+Hvar-TSD specification
+======================
+
+Hvar-TSD decides the luma transform size of one inter macroblock for an H.264 High-profile encoder. It forms the residual of the original and motion-compensated luma, transforms and quantizes it with both the 4x4 and the 8x8 transform, reconstructs both results exactly, estimates the CABAC rate of both level sets, and picks the transform size and the luma coded-block pattern with the lowest Lagrangian cost. The chosen levels go to the entropy coder and the chosen reconstruction to the deblocking filter. The ports, stream formats and registers are in the Hvar-TSD interface note.
+
+The unit is one hardened partition on ASAP7, built flat, with ten SRAM macros. The core clock is 943 ps (1.06 GHz). The throughput target is one macroblock per 320 cycles on worst-case content, which is 3.31 M macroblocks/s against the 1.94 M that one 4Kp60 pipeline needs.
+
+Arithmetic
+----------
+
+This section defines every output bit. The reference model (``model/``) follows it, and the testbench checks the RTL against the model. All values are integers. ``>>`` on a signed value is an arithmetic shift (floor), and no intermediate value wraps.
+
+Positions and scans
+~~~~~~~~~~~~~~~~~~~
+
+A macroblock is 16 x 16 samples, ``x`` the column and ``y`` the row. Quadrant ``q = 2 * (y >> 3) + (x >> 3)``. The 4x4 block index is the standard's luma4x4BlkIdx, ``4q + 2 * ((y >> 2) & 1) + ((x >> 2) & 1)``, so blocks ``4q`` to ``4q+3`` lie in quadrant ``q``.
+
+Coefficients are ordered by the frame zigzag scans of the standard (ITU-T H.264, clause 8.5.6, tables 8-13 and 8-14). As raster index ``4v + u`` or ``8v + u`` (``u`` column, ``v`` row):
+
+- 4x4: 0, 1, 4, 8, 5, 2, 3, 6, 9, 12, 13, 10, 7, 11, 14, 15
+- 8x8: 0, 1, 8, 16, 9, 2, 3, 10, 17, 24, 32, 25, 18, 11, 4, 5, 12, 19, 26, 33, 40, 48, 41, 34, 27, 20, 13, 6, 7, 14, 21, 28, 35, 42, 49, 56, 57, 50, 43, 36, 29, 22, 15, 23, 30, 37, 44, 51, 58, 59, 52, 45, 38, 31, 39, 46, 53, 60, 61, 54, 47, 55, 62, 63
+
+Residual and forward transforms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The residual is ``e = orig - pred`` (9-bit signed). Both forward transforms are applied to each row first and then to each column of the result, with no rounding between the passes.
+
+The 4x4 forward transform of ``p0..p3`` is the standard's core transform::
+
+    a0 = p0 + p3    a1 = p1 + p2    a2 = p1 - p2    a3 = p0 - p3
+    c0 = a0 + a1    c1 = 2*a3 + a2  c2 = a0 - a1    c3 = a3 - 2*a2
+
+The 8x8 forward transform of ``p0..p7`` is the integer transform that the standard's inverse in clause 8.5.13 undoes, in the form of the reference encoder::
+
+    a0 = p0 + p7    a1 = p1 + p6    a2 = p2 + p5    a3 = p3 + p4
+    a4 = p0 - p7    a5 = p1 - p6    a6 = p2 - p5    a7 = p3 - p4
+    b0 = a0 + a3    b1 = a1 + a2    b2 = a0 - a3    b3 = a1 - a2
+    b4 = a5 + a6 + ((a4 >> 1) + a4)
+    b5 = a4 - a7 - ((a6 >> 1) + a6)
+    b6 = a4 + a7 - ((a5 >> 1) + a5)
+    b7 = a5 - a6 + ((a7 >> 1) + a7)
+    c0 = b0 + b1         c4 = b0 - b1
+    c2 = b2 + (b3 >> 1)  c6 = (b2 >> 1) - b3
+    c1 = b4 + (b7 >> 2)  c7 = (b4 >> 2) - b7
+    c3 = b5 + (b6 >> 2)  c5 = b6 - (b5 >> 2)
+
+Every coefficient of either transform fits in 16 bits signed.
+
+Quantization
+~~~~~~~~~~~~
+
+For a coefficient ``c`` at scan position ``i`` with quantization multiplier ``m`` (16 bits unsigned, from the forward scale memory, word and slot as in the interface note)::
+
+    qbits = 15 + qp / 6          (4x4)        16 + qp / 6     (8x8)
+    f     = (1 << qbits) / 6     (integer division, the inter rounding offset)
+    level = sign(c) * min((|c| * m + f) >> qbits, 32767)
+
+Dequantization
+~~~~~~~~~~~~~~
+
+For a level ``l`` with dequantization scale ``s`` (16 bits unsigned, from the inverse scale memory)::
+
+    4x4:  qp >= 24:  w = (l * s) << (qp / 6 - 4)
+          qp <  24:  w = (l * s + (1 << (3 - qp / 6))) >> (4 - qp / 6)
+    8x8:  qp >= 36:  w = (l * s) << (qp / 6 - 6)
+          qp <  36:  w = (l * s + (1 << (5 - qp / 6))) >> (6 - qp / 6)
+    w = min(max(w, -32768), 32767)
+
+This is the scaling of the standard (clauses 8.5.12.1 and 8.5.13.1), with the result clipped to 16 bits.
+
+Inverse transforms and reconstruction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The inverse transforms are those of the standard (clauses 8.5.12.2 and 8.5.13.2), rows first, then columns, at full precision. For the 4x4 transform of ``d0..d3``::
+
+    e = d0 + d2    f = d0 - d2    g = (d1 >> 1) - d3    h = d1 + (d3 >> 1)
+    r0 = e + h     r1 = f + g     r2 = f - g            r3 = e - h
+
+For the 8x8 transform of ``d0..d7``::
+
+    a0 = d0 + d4            a4 = d0 - d4
+    a2 = (d2 >> 1) - d6     a6 = d2 + (d6 >> 1)
+    b0 = a0 + a6    b2 = a4 + a2    b4 = a4 - a2    b6 = a0 - a6
+    a1 = -d3 + d5 - d7 - (d7 >> 1)
+    a3 = d1 + d7 - d3 - (d3 >> 1)
+    a5 = -d1 + d7 + d5 + (d5 >> 1)
+    a7 = d3 + d5 + d1 + (d1 >> 1)
+    b1 = a1 + (a7 >> 2)    b7 = a7 - (a1 >> 2)
+    b3 = a3 + (a5 >> 2)    b5 = (a3 >> 2) - a5
+    r0 = b0 + b7    r1 = b2 + b5    r2 = b4 + b3    r3 = b6 + b1
+    r4 = b6 - b1    r5 = b4 - b3    r6 = b2 - b5    r7 = b0 - b7
+
+With 16-bit inputs a row pass grows a 4x4 value by at most 3.5 times and an 8x8 value by at most 7.375 times, so the 4x4 result fits in 21 bits and the 8x8 result in 23 bits, signed. The reconstructed sample is ``clip(0, 255, pred + ((r + 32) >> 6))``.
+
+Distortion
+~~~~~~~~~~
+
+Distortions are sums of squared differences over one quadrant (64 samples, at most 22 bits):
+
+- ``D0[q]``: original against prediction (the cost of coding nothing)
+- ``D4[q]``, ``D8[q]``: original against the 4x4 and the 8x8 reconstruction
+
+Rate estimation
+---------------
+
+Each transform size has its own estimator. It walks the coefficients of its level memory one per cycle and sums the estimated CABAC bits of each quadrant in units of 1/16 bit. Bins of a regular context are costed from the context's current state and then advance it. Bypass bins cost 16.
+
+Bit table
+~~~~~~~~~
+
+A bin equal to the state's valMPS costs ``MPS[pStateIdx]``, any other ``LPS[pStateIdx]``. The table is ``round(-16 * log2(p))`` with ``pLPS = 0.5 * (0.01875 / 0.5) ^ (pStateIdx / 63)``::
+
+    LPS: 16 17 18 20 21 22 23 24 26 27 28 29 30 32 33 34 35 36 38 39 40 41 42 44 45 46 47 48 50 51 52 53
+         54 56 57 58 59 61 62 63 64 65 67 68 69 70 71 73 74 75 76 77 79 80 81 82 83 85 86 87 88 89 91 92
+    MPS: 16 15 14 13 12 11 11 10  9  9  8  8  7  7  6  6  6  5  5  5  4  4  4  4  4  3  3  3  3  3  3  2
+          2  2  2  2  2  2  2  2  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  0  0  0
+
+State transition
+~~~~~~~~~~~~~~~~
+
+After a bin ``b`` on a context with state ``(pStateIdx, valMPS)``: if ``b == valMPS``, ``pStateIdx = transIdxMPS[pStateIdx]``. Otherwise, if ``pStateIdx == 0``, ``valMPS = 1 - valMPS``, and then ``pStateIdx = transIdxLPS[pStateIdx]``. The tables are those of the standard (clause 9.3.3.2.2, table 9-45): ``transIdxMPS[s] = min(s + 1, 62)`` for ``s < 63`` and 63 for 63, and::
+
+    transIdxLPS: 0 0 1 2 2 4 4 5 6 7 8 9 9 11 11 12 13 13 15 15 16 16 18 18 19 19 21 21 22 22 23 24
+                 24 25 26 26 27 27 28 29 29 30 30 30 31 32 32 33 33 33 34 34 35 35 35 36 36 36 37 37 37 38 38 63
+
+A context used by consecutive coefficients is read in each cycle with the update of the previous cycle already applied.
+
+Context sets
+~~~~~~~~~~~~
+
+Each size has its own set of working contexts, loaded from its snapshot at the start of a macroblock. Context ``n`` of a set is state ``n & 3`` of snapshot word ``n >> 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - contexts
+     - use
+   * - 4x4 (11 words)
+     - 0 to 3
+     - coded_block_flag, index ``condTermA + 2 * condTermB``
+   * -
+     - 4 to 18
+     - significant_coeff_flag at scan position 0 to 14
+   * -
+     - 19 to 33
+     - last_significant_coeff_flag at scan position 0 to 14
+   * -
+     - 34 to 43
+     - coeff_abs_level_minus1, ctxIdxInc 0 to 9
+   * - 8x8 (9 words)
+     - 0 to 14
+     - significant_coeff_flag, ctxIdxInc of table 9-43 (frame)
+   * -
+     - 15 to 23
+     - last_significant_coeff_flag, ctxIdxInc of table 9-43
+   * -
+     - 24 to 33
+     - coeff_abs_level_minus1, ctxIdxInc 0 to 9
+   * -
+     - 34, 35
+     - unused
+
+The 8x8 significance and last increments by scan position 0 to 62 (ITU-T H.264, clause 9.3.3.1.3, table 9-43, frame coded blocks) are::
+
+    sig:  0 1 2 3 4 5 5 4 4 3 3 4 4 4 5 5 4 4 4 4 3 3 6 7 7 7 8 9 10 9 8 7
+          7 6 11 12 13 11 6 7 8 9 14 10 9 8 6 11 12 13 11 6 9 14 10 9 11 12 13 11 14 10 12
+    last: 0 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2
+          3 3 3 3 3 3 3 3 4 4 4 4 4 4 4 4 5 5 5 5 6 6 6 6 7 7 7 7 8 8 8 8
+
+Block walk
+~~~~~~~~~~
+
+A block of ``N`` coefficients (16 or 64) is walked in reverse scan order, from position ``N-1`` down to 0, one position a cycle, whatever its content. Let ``L`` be the highest scan position with a non-zero level. Positions above ``L`` cost nothing. At a position ``i <= L``, with level ``l``:
+
+1. Significance and last. If ``i < N-1``: a significance bin ``(l != 0)`` on the significance context of ``i``. If ``l != 0`` and ``i < N-1``, a last bin ``(i == L)`` on the last context of ``i``.
+2. Level, if ``l != 0``. With ``a = |l|`` and the counters ``gt1`` and ``eq1`` of the block (0 at its start):
+
+   - the prefix value is ``min(a - 1, 14)``. Its first bin, ``(a > 1)``, is costed on abs context ``(gt1 != 0) ? 0 : min(4, 1 + eq1)``. Its other bins, ``min(a - 1, 14) - 1`` ones and a closing zero if ``a - 1 < 14``, are all costed on abs context ``5 + min(4, gt1)`` at that context's state before this coefficient.
+   - The first-bin context is then updated once with bin ``(a > 1)``. If ``a > 1``, the other context is updated once with the value of its first bin, ``(a > 2)``.
+   - If ``a - 1 >= 14``, the suffix ``a - 15`` costs ``16 * (2 * floor(log2(a - 14)) + 1)`` (Exp-Golomb of order 0, bypass).
+   - The sign costs 16.
+   - Then ``gt1 += (a > 1)`` and ``eq1 += (a == 1)``.
+
+Within a coefficient, the significance bin is costed and applied before the last bin, and both before the level bins. The prefix is costed at the current state with one update for each context it uses, as the rate model of the reference software does.
+
+A 4x4 block that has a non-zero level is coded. After its walk, the 4x4 estimator costs its coded_block_flag bin (1 if coded) on context ``condTermA + 2 * condTermB``. ``condTermA`` is 1 if the block to the left lies in the macroblock and is coded, and ``condTermB`` likewise for the block above. Blocks outside the macroblock count as not coded. The walk visits blocks in luma4x4BlkIdx order, so both neighbours within the macroblock are known. The 8x8 estimator has no coded-block flag.
+
+``R4[q]`` is the sum over blocks ``4q`` to ``4q+3``, and ``R8[q]`` the cost of 8x8 block ``q``. A quadrant with all levels zero has ``R = 0`` in the 8x8 case, and only its four flag bins in the 4x4 case. Rates are 18 bits unsigned.
+
+Decision
+~~~~~~~~
+
+With ``lambda`` from the header (four fraction bits), for each size ``s`` and quadrant ``q``::
+
+    Jc      = Ds[q] + ((lambda * Rs[q]) >> 8)
+    cbp_s[q] = nz_s[q] and Jc < D0[q]          (nz: the quadrant has a non-zero level)
+    J_s     = sum over q of (cbp_s[q] ? Jc : D0[q])
+
+The 8x8 transform is chosen if ``allow_8x8`` is set and ``J8 < J4``. The coded-block pattern is that of the chosen size. transform_size_8x8_flag is 1 only if the 8x8 transform is chosen and its pattern is not zero.
+
+Pipeline
+--------
+
+The unit is a macroblock pipeline. Every buffer memory has two halves, and macroblock ``n`` uses half ``n % 2`` of each. Stages:
+
+- Input stage. Writes one beat a cycle into the original and prediction memories and accumulates ``D0``.
+- Front end. Reads original and prediction quadrant by quadrant, forms the residual and runs both forward transforms. The quantizer lanes quantize and dequantize both sizes and write the level memories. The inverse transforms add the prediction back, clip, write the reconstruction memories and accumulate ``D4`` and ``D8``.
+- Rate estimators. Each walks its size's level memory, a block at a time, once the block has been written.
+- Decision and output. Forms the costs, picks size and pattern, and streams the levels and the reconstruction.
+
+The front end starts macroblock n+2 when its input is complete, the front end has finished n+1, and the output stage has released the level and reconstruction halves of n. It does not wait for the estimators. The estimators start n+2 when both have finished n+1 and the front end has started n+2, and they wait for each block until the front end has written it. The input of n+2 starts when the output stage has finished reading the prediction of n. Per-macroblock headers, sums, rates and bank selections are kept for every macroblock in flight, so no two stages share a register.
+
+Slot budget
+~~~~~~~~~~~
+
+The 4x4 estimator sets the rate. Its slot is 11 snapshot words loaded (12 cycles with the read latency), 256 walk cycles and at most one extra cycle a block for the coded-block flag, so at most 284 cycles. The 8x8 estimator needs at most 12 + 256 + 4. The decision takes a few cycles after both finish, so the workload's steady state is below 300 cycles a macroblock.
+
+The lanes process groups of 16 coefficients that share one scale word: a 4x4 block, or a quarter of an 8x8 block in scan order. Groups alternate between the sizes. With ``QUANT_LANES`` lanes a group takes ``16 / QUANT_LANES`` cycles, so a macroblock takes 256 lane cycles at 2 lanes, 128 at 4 and 64 at 8. ``QUANT_LANES`` must be 2, 4 or 8 so that a group fills whole cycles and whole four-level memory words.
+
+With 2 lanes and ready outputs the output stage of n releases its halves about 80 cycles into the slot of n+1, and the front end of n+2 then needs about 256 + 30 cycles, so it writes its last 8x8 block about 45 cycles into the slot of n+2. The 8x8 estimator needs that block at cycle 12 + 192 = 204 of that slot, so the lanes never hold up the walk.
+
+Memories
+--------
+
+All ten memories are the kit's fake SRAMs, behind ``tsd_ram_1r1w`` (fakeregfile, one read and one write port, write mask) and ``tsd_ram_sp`` (fakeram7, single port). Read data appears at the clock edge after the read. SRAM contents are not reset. Their timing views are typical only, so timing derates them by 10%, and every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - address map
+   * - ``u_orig_ram``, ``u_pred_ram``
+     - fakeregfile_64x64
+     - ``32h + k``: beat ``k`` of the macroblock in half ``h``, in the input's bit layout
+   * - ``u_level4_ram``
+     - fakeregfile_128x64
+     - ``64h + 4b + w``: levels at scan positions ``4w`` to ``4w+3`` of 4x4 block ``b``, in the level beat layout
+   * - ``u_level8_ram``
+     - fakeregfile_128x64
+     - ``64h + 16q + w``: levels at scan positions ``4w`` to ``4w+3`` of 8x8 block ``q``
+   * - ``u_recon4_ram``, ``u_recon8_ram``
+     - fakeregfile_64x64
+     - ``32h + k``: reconstruction beat ``k``, in the input's bit layout
+   * - ``u_snap4_ram``, ``u_snap8_ram``
+     - fakeram7_64x28
+     - ``32b + w``: snapshot word ``w`` of bank ``b``
+   * - ``u_scale_fwd_ram``, ``u_scale_inv_ram``
+     - fakeram7_64x256
+     - ``32b + r`` and ``32b + 6 + 4r + k``: see the interface note, section Register port
+
+A write of part of a word uses the write mask. No memory is read and written at the same address in one cycle.
+
+Units
+-----
+
+Every unit is one module in ``rtl/``. Clock-gated units get their gated clock from the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``tsd``
+     - top. Port flops and skid buffers, reset synchronizers, clock gates, memories, read-port arbitration
+   * - ``tsd_sched``
+     - macroblock records in flight, stage start conditions, half and bank bookkeeping
+   * - ``tsd_input``
+     - beat capture, framing, original and prediction writes, ``D0``
+   * - ``tsd_frontend``
+     - front-end sequencing. Holds the two forward transforms, the lanes, the two inverse transforms and the reconstruction
+   * - ``tsd_fwd4``, ``tsd_fwd8``
+     - forward transforms with transpose buffers
+   * - ``tsd_quant_lane``
+     - quantizer and dequantizer of one coefficient a cycle, ``QUANT_LANES`` copies
+   * - ``tsd_inv4``, ``tsd_inv8``
+     - inverse transforms with transpose buffers
+   * - ``tsd_recon``
+     - prediction add, clip, reconstruction writes, ``D4`` and ``D8``
+   * - ``tsd_rate4``, ``tsd_rate8``
+     - rate estimators
+   * - ``tsd_ctx_port``
+     - context return buffer, snapshot writes, snapshot loads, generations
+   * - ``tsd_decide``
+     - Lagrangian costs, size and pattern choice
+   * - ``tsd_output``
+     - level and reconstruction streams
+   * - ``tsd_regs``
+     - register port, handshake crossing, configuration, staging registers, commits
+   * - ``tsd_ram_1r1w``, ``tsd_ram_sp``
+     - memory wrappers
+   * - ``tsd_clock_gate``
+     - ICG wrapper
+   * - ``tsd_sync``, ``tsd_reset_sync``
+     - two-flop synchronizers for levels and for resets
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+Signals between units are in the ``clk`` domain and active high. A start is a one-cycle pulse that is given only while the unit is not busy. A done is a one-cycle pulse, and the results that it qualifies stay stable until the next start.
+
+``tsd_frontend``
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``start``, ``half``, ``qp``, ``scale_bank``
+     - in
+     - 1, 1, 6, 1
+     - process the macroblock in ``half``
+   * - ``busy``, ``done``
+     - out
+     - 1, 1
+     - busy from start to done. Done after the last level and reconstruction write
+   * - ``blocks4_written``, ``blocks8_written``
+     - out
+     - 5, 3
+     - 4x4 blocks (in luma4x4BlkIdx order) and 8x8 blocks whose levels are all written, for the current macroblock. Reset to 0 at start and held after done
+   * - ``dist4``, ``dist8``
+     - out
+     - 4 x 22 each
+     - ``D4[q]`` and ``D8[q]``, valid at done
+   * - ``orig_ren``, ``orig_raddr``, ``orig_rdata``
+     - out, out, in
+     - 1, 6, 64
+     - original read port (the front end is its only reader)
+   * - ``pred_ren``, ``pred_raddr``, ``pred_rdata``
+     - out, out, in
+     - 1, 6, 64
+     - prediction read port. The front end always wins it
+   * - ``scale_ren``, ``scale_raddr``, ``scale_fwd_rdata``, ``scale_inv_rdata``
+     - out, out, in, in
+     - 1, 6, 256, 256
+     - both scale memories read together at one address
+   * - ``level4_wen``, ``level4_waddr``, ``level4_wdata``, ``level4_wmask``
+     - out
+     - 1, 7, 64, 64
+     - 4x4 level memory write port. ``level8_*`` likewise
+   * - ``recon4_wen``, ``recon4_waddr``, ``recon4_wdata``, ``recon4_wmask``
+     - out
+     - 1, 6, 64, 64
+     - 4x4 reconstruction write port. ``recon8_*`` likewise
+
+``tsd_rate4`` and ``tsd_rate8``
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``start``, ``half``
+     - in
+     - 1, 1
+     - estimate the macroblock in ``half``
+   * - ``busy``, ``done``
+     - out
+     - 1, 1
+     -
+   * - ``blocks_written``
+     - in
+     - 5 or 3
+     - blocks of this macroblock that the front end has written. A block is walked only when its index is below this count
+   * - ``level_ren``, ``level_raddr``, ``level_rdata``
+     - out, out, in
+     - 1, 7, 64
+     - level memory read port, which the estimator always wins
+   * - ``load_req``, ``load_word``, ``load_valid``, ``load_data``, ``load_done``, ``load_gen``
+     - out, in, in, in, in, in
+     - 1, 4, 1, 28, 1, 8
+     - snapshot load from ``tsd_ctx_port``. The estimator raises ``load_req`` and holds it. Words come with ``load_valid`` in any order, and ``load_done`` ends the load with the bank's generation
+   * - ``rate``
+     - out
+     - 4 x 18
+     - ``R[q]``, valid at done
+   * - ``nonzero``
+     - out
+     - 4
+     - ``nz[q]``, valid at done
+   * - ``gen``
+     - out
+     - 8
+     - generation of the snapshot used, valid at done
+
+``tsd_ctx_port`` holds the ``ctx_`` port flops and the two-entry return buffer, owns both snapshot memories, and serves loads, returns and register writes in that order of priority. Its bank pointers and generations are reset by the register reset synchronized into ``clk``. Toward ``tsd_regs`` it has ``snap_req``, ``snap_set``, ``snap_word`` (6), ``snap_data`` (28) and ``snap_ack`` (a pulse when written), and it gives ``gen4`` and ``gen8`` for STATUS.
+
+Clocks and resets
+-----------------
+
+``clk`` drives everything but the register port front end. ``reg_clk`` drives only the register capture, the handshake and the read data return, in ``tsd_regs``. All configuration lives in the core domain. The register request crosses by a four-phase handshake through two-flop synchronizers, and address, write data and read data are held stable while they cross.
+
+There are three synchronized resets, each made by ``tsd_reset_sync`` (two flops, asynchronous assertion is not used, every flop has a synchronous reset because no scan flop of the kit has an asynchronous one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - from
+     - into
+     - resets
+   * - core
+     - ``rst_n``
+     - ``clk``
+     - the datapath, the stages, the port flops of the streams
+   * - register
+     - ``reg_rst_n``
+     - ``reg_clk``
+     - the register front end
+   * - configuration
+     - ``reg_rst_n``
+     - ``clk``
+     - the core half of the handshake, CONTROL, SCALE_BANK, staging control, snapshot banks and generations
+
+In test mode each synchronized reset is replaced by its pin, so that resets are controlled from the pins.
+
+Clock gating
+~~~~~~~~~~~~
+
+The front end, both estimators, the decision and the output stage each run on a clock from their own ``tsd_clock_gate``. A gate's enable is ``start | busy`` of its unit, ORed with the domain's synchronized reset and with ``test_mode``, so that a synchronous reset reaches every flop and test mode opens every gate. The gate's test enable is ``scan_en``. Synthesis may add gates for wide register banks such as the transpose buffers.
+
+Scan
+~~~~
+
+Every flop becomes an SDFH scan flop (LVT, QN only, so chains invert). The swap is made after the floorplan and the chains are stitched by placement after the first global placement. There are 16 chains. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``reg_clk`` domain, so no chain crosses clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` tied low and are rewired by the layout. In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 5 ns, and the two domains are asynchronous.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) an LVT SDFHx1 has about 84 ps clock to output and 25 ps setup. A 943 ps cycle keeps about 750 ps for logic after 28 ps of uncertainty and 5% of on-chip variation on clock and data. SRAM outputs arrive about 240 ps after the clock with the 10% derate, so read data is registered after at most one level of multiplexing. The quantizer, dequantizer and cost multipliers are pipelined over two or three stages.
+
+.. list-table:: Port budgets at 943 ps
+   :header-rows: 1
+
+   * - interface
+     - outside
+     - our side
+   * - ``mb_`` (45%)
+     - 424 ps
+     - 519 ps
+   * - ``lev_`` (40%)
+     - 377 ps
+     - 566 ps
+   * - ``rec_`` (50%)
+     - 472 ps
+     - 471 ps
+   * - ``ctx_`` (65%)
+     - 613 ps
+     - 330 ps
+   * - ``rb_`` (50% of 4000 ps)
+     - 2000 ps
+     - 2000 ps
+
+The ``ctx_`` port has 330 ps on our side in each direction, so its flops stand within a few microns of the east edge and ``ctx_ready`` comes straight from a flop.
+
+Flops and clock buffers are LVT. SLVT is used only where placed timing needs it and is at most 32% of cells.
+
+Cell list
+---------
+
+The restricted library is derived at build time from the kit's Liberty and LEF. Off the list are every cell with a fractional drive suffix (``xp`` followed by digits) except the fillers, every AOI, OAI, AO or OA cell with a 3 among its group digits, and the DHL and DLL latches. ICG, filler, decap, tap and tie cells stay. Only the R, L and SL flavours are used. Our own check holds every netlist from synthesis to route, fill and ties included, to this list.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long side east-west, at a starting utilization of 53% (standard cells after scan insertion plus macros, over the core). Data flows west to east. Every memory has its pins on M4 along its west edge, so each is placed MY (pins east) and never rotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west strip
+     - input stage, ``mb_`` pins, ``u_orig_ram`` and ``u_pred_ram`` stacked about the centre line
+   * - centre west
+     - forward transforms, ``u_scale_fwd_ram`` on the north edge, ``u_scale_inv_ram`` on the south edge
+   * - centre
+     - quantizer lanes, inverse transforms
+   * - centre east
+     - ``u_level4_ram`` and ``u_level8_ram`` side by side on the north edge, ``u_recon4_ram`` and ``u_recon8_ram`` on the south edge, at least 10 um apart within a pair
+   * - east
+     - estimators with ``u_snap4_ram`` and ``u_snap8_ram``, decision, output skid buffers and ``ctx_`` flops at the east edge
+   * - south
+     - ``rb_`` pins and the register domain, clock, reset, test and scan pins
+
+Macros get a 2 um halo and stand flush with the core edge where they touch it. The middle band gets a lower placement density, because the transpose buffers, the lanes and the level memories meet there.
+
+Power uses M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps for power only. Signals route on M2 to M7. The block is fed over its M9 straps, and static IR drop must stay within 2% of the supply on each rail with 1.5 mW for each memory.
+
+The design has one level, so flat timing across a hierarchy does not apply.
