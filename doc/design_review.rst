@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each finding below has its failing case, its severity, what changed in the plan (or why nothing did) and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - At 2 lanes the front end waited for both estimators to finish the previous macroblock, and the 8x8 estimator cannot start a block before it is quantized. Fill and walk then ran in series, 8 + 64 + 3 + 256 = 331 cycles before any overhead, over the 320-cycle budget.
+     - serious
+     - The front end starts macroblock n+2 once its input is complete, the lanes have finished n+1 and the output stage has released the halves of n. Estimators wait only for the blocks they need. Per-macroblock sums and selections are kept for each macroblock in flight. The slot budget is written down with the 2-lane schedule (specification, Slot budget).
+     - ``workload`` (``FIGURE cycles_per_mb``, at most 320) and the throughput script at 2 and 8 lanes
+   * - R2
+     - A context return of 11 words was cut by a snapshot load, which has priority. A macroblock then used words 0 to 5 of one return and 6 to 10 of the one before, depending on cycle alignment, so no bench could predict it.
+     - serious
+     - Two banks per set. Returns write the bank that is not committed, the last word commits it, and a commit that arrives during a load waits for the load to end. The decision beat reports the generation of each set used.
+     - ``contexts``: returns in traffic checked by reported generation, with a return whose last word arrives during a load
+   * - R3
+     - The scale memories have no write mask, so a 32-bit register write into a 256-bit word overwrote the other 224 bits.
+     - serious
+     - A 256-bit staging register per scale memory, filled by eight writes and committed to one word by a separate write in a cycle without lane reads.
+     - ``registers``: full tables loaded through staging, levels checked at every position and QP remainder
+   * - R4
+     - After a core reset alone with beats 0 to 10 of a macroblock delivered, the source held beat 11 valid across the reset and the input took it as beat 0, misframing every later macroblock. Receivers had no way to drop the partial macroblock.
+     - serious
+     - ``mb_first``, ``lev_first`` and ``rec_first``. After a core reset the input drops beats until ``mb_first``. Receivers drop a partial macroblock at a new first beat.
+     - ``core_reset``: a reset in mid-macroblock on each stream, with a beat in the first cycle after the reset
+   * - R5
+     - The core raised the register acknowledge with read data, and a core reset three cycles later cleared both. A ``reg_clk`` edge in that window returned an acknowledge with zero or torn data.
+     - serious
+     - The core half of the handshake is reset by the register reset synchronized into ``clk``, not by the core reset, and starts an access that needs the datapath only while the datapath is out of reset.
+     - ``core_reset``: a core reset during a register read at several phases, checking ``rb_rdata``
+   * - R6
+     - A core reset returned the active scale bank to 0 after software had loaded bank 1 and switched to it, so the next macroblock was quantized from an unwritten bank.
+     - serious
+     - All register-written configuration is reset only by the register reset synchronized into ``clk``. A core reset alone keeps it.
+     - ``core_reset``: a core reset after a bank switch, then traffic without reloading tables
+   * - R7
+     - A bank switch stayed pending under long backpressure, and the next table update, sent to the bank thought idle, overwrote the bank about to become active.
+     - serious
+     - Each macroblock takes the active bank at its first accepted beat and keeps it until its front end has finished. A commit to a bank that a macroblock holds waits with ``rb_ack`` low.
+     - ``banks``: a bank switch and commits under long ``lev_ready`` backpressure
+   * - R8
+     - A clock gate closed at power-up blocked the synchronous reset, so a unit kept random state and a control output could be unknown after reset.
+     - minor
+     - Every clock-gate enable is ORed with its domain's synchronized reset.
+     - the four-state run (no control output unknown after reset) and gate-level simulation from random starts
+   * - R9
+     - A register reset cleared the held address and data while the synchronized request still lagged in the core, so a late capture wrote 0 to address 0.
+     - minor
+     - The register reset clears only the request flop. An access in flight at a register reset may complete or not, as the interface note says.
+     - ``register_reset``: a reset in mid-access, then read-back of the targeted and neighbouring registers
+   * - R10
+     - With a source pacing one beat every 10 cycles, processing could start on a macroblock whose beat 31 had not arrived.
+     - minor
+     - Input complete is a start condition of the front end. The interface note gives the source budget.
+     - ``backpressure``: paced source
+   * - R11
+     - The cell estimate did not add up, and about 3,000 BUFx2 hold buffers at the memory inputs were missing, since the approved list has no fractional-drive delay cell. The frozen outline would have started near 55%.
+     - serious
+     - Sums corrected, hold-buffer allowance added, core sized from the first synthesis.
+     - cell counts at synthesis and after placement (runs table), utilization in the floorplan check
+   * - R12
+     - The memories' pins lie on their west edge, so R0 faces west, and the western memory of each side-by-side pair faced its pins into a 4 um slot.
+     - minor
+     - R0 is pins west, MY pins east. Every memory is MY, with at least 10 um between the memories of a pair.
+     - floorplan check in CI (orientation and spacing), congestion map at global route
+   * - R13
+     - The 760 ps logic budget assumed LVT flops, and an RVT SDFH costs about 40 ps more.
+     - minor
+     - Flops and clock buffers are LVT, and the logic budget is 750 ps.
+     - placed timing at the slow corner (runs table)
+   * - R14
+     - One count of the macro area gave 5,254 um2. The kit's LEF sizes give 4,786 um2 (4 x 234.1 + 2 x 280.9 + 2 x 87.8 + 2 x 1,556.1).
+     - none
+     - No change.
+     - floorplan script, which reads the LEF sizes
