@@ -15,7 +15,7 @@ Positions and scans
 
 A macroblock is 16 x 16 samples, ``x`` the column and ``y`` the row. Quadrant ``q = 2 * (y >> 3) + (x >> 3)``. The 4x4 block index is the standard's luma4x4BlkIdx, ``4q + 2 * ((y >> 2) & 1) + ((x >> 2) & 1)``, so blocks ``4q`` to ``4q+3`` lie in quadrant ``q``.
 
-Coefficients are ordered by the frame zigzag scans of the standard (ITU-T H.264, clause 8.5.6, tables 8-13 and 8-14). As raster index ``4v + u`` or ``8v + u`` (``u`` column, ``v`` row):
+Coefficients are ordered by the frame zigzag scans of the standard (ITU-T H.264, clauses 8.5.6 and 8.5.7, tables 8-13 and 8-14). As raster index ``4v + u`` or ``8v + u`` (``u`` column, ``v`` row):
 
 - 4x4: 0, 1, 4, 8, 5, 2, 3, 6, 9, 12, 13, 10, 7, 11, 14, 15
 - 8x8: 0, 1, 8, 16, 9, 2, 3, 10, 17, 24, 32, 25, 18, 11, 4, 5, 12, 19, 26, 33, 40, 48, 41, 34, 27, 20, 13, 6, 7, 14, 21, 28, 35, 42, 49, 56, 57, 50, 43, 36, 29, 22, 15, 23, 30, 37, 44, 51, 58, 59, 52, 45, 38, 31, 39, 46, 53, 60, 61, 54, 47, 55, 62, 63
@@ -118,7 +118,7 @@ A bin equal to the state's valMPS costs ``MPS[pStateIdx]``, any other ``LPS[pSta
 State transition
 ~~~~~~~~~~~~~~~~
 
-After a bin ``b`` on a context with state ``(pStateIdx, valMPS)``: if ``b == valMPS``, ``pStateIdx = transIdxMPS[pStateIdx]``. Otherwise, if ``pStateIdx == 0``, ``valMPS = 1 - valMPS``, and then ``pStateIdx = transIdxLPS[pStateIdx]``. The tables are those of the standard (clause 9.3.3.2.2, table 9-45): ``transIdxMPS[s] = min(s + 1, 62)`` for ``s < 63`` and 63 for 63, and::
+After a bin ``b`` on a context with state ``(pStateIdx, valMPS)``: if ``b == valMPS``, ``pStateIdx = transIdxMPS[pStateIdx]``. Otherwise, if ``pStateIdx == 0``, ``valMPS = 1 - valMPS``, and then ``pStateIdx = transIdxLPS[pStateIdx]``. The tables are those of the standard (clause 9.3.3.2.1.1, table 9-45): ``transIdxMPS[s] = min(s + 1, 62)`` for ``s < 63`` and 63 for 63, and::
 
     transIdxLPS: 0 0 1 2 2 4 4 5 6 7 8 9 9 11 11 12 13 13 15 15 16 16 18 18 19 19 21 21 22 22 23 24
                  24 25 26 26 27 27 28 29 29 30 30 30 31 32 32 33 33 33 34 34 35 35 35 36 36 36 37 37 37 38 38 63
