@@ -1,0 +1,38 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# FLOP TO SCAN FLOP
+# Every plain flop must have a QN-only twin, so a flop with a Q output stops the run.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* $name] || [string match SDFH* $name]} {
+    continue
+  }
+  if {![regsub {^DFFHQN(x[123])_ASAP7_75t_\w+$} $name "SDFH\\1_ASAP7_75t_$::env(SCAN_CELL_FLAVOUR)" twin_name]} {
+    error "no scan twin for [$inst getName] ($name)"
+  }
+  # The twin has more pins than the flop, so the instance is rebuilt under
+  # the same name rather than swapped in place.
+  set instance [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [$db findMaster $twin_name] $instance]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SE] connect $scan_enable
+  # SI is tied to the flop's own D until the chains are stitched, so the
+  # netlist stays functional and adds no net to the first placement.
+  [$inst findITerm SI] connect [dict get $connections D]
+  incr swapped
+}
+puts "scan: $swapped flops swapped to SDFH"
