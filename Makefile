@@ -1,0 +1,69 @@
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+QUANT_LANES ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28 fakeram7_64x256
+
+LIB_DIR := build/lib
+SYNTH_DIR := build/synth
+RTL := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# Stages depend on content stamps (see flow/stamp.py), which are remade on every call.
+STAMP := python3 flow/stamp.py
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+
+# RESTRICTED LIBRARY
+LIB_INPUTS := flow/restrict_lib.py \
+	$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*VT_*.lib*)) \
+	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+LIB_CMD = python3 flow/restrict_lib.py --out $(LIB_DIR) --platform $(PLATFORM_DIR) $(addprefix --macro ,$(MACROS))
+
+build/stamps/lib.sha: FORCE
+	@$(STAMP) $@ --text '$(LIB_CMD)' $(LIB_INPUTS)
+
+$(LIB_DIR)/summary.txt: build/stamps/lib.sha
+	$(LIB_CMD) --jobs $(THREADS)
+
+# CELL LIST AND VT CHECKS
+# Later stages add their netlists and DEF files to these lists.
+CHECK_CELLS_FILES := $(SYNTH_NETLIST)
+SLVT_FILES := $(SYNTH_NETLIST)
+BANNED_CASE := tests/cases/banned_cell.v
+
+-include flow/layout.mk
+
+.PHONY: lib synth equiv-synth check-cells slvt check-banned
+
+lib: $(LIB_DIR)/summary.txt
+
+synth: $(SYNTH_NETLIST)
+
+equiv-synth: build/equiv/synth/report.json
+
+check-cells: $(LIB_DIR)/summary.txt $(CHECK_CELLS_FILES)
+	python3 flow/check_cells.py --approved $(LIB_DIR)/approved_cells.txt $(CHECK_CELLS_FILES)
+
+slvt: $(SLVT_FILES)
+	for file in $(SLVT_FILES); do python3 flow/slvt_share.py $$file || exit 1; done
+
+# Both checks must reject the banned netlist for the right instances. A pass, a crash or a missing
+# instance in their reports fails this target.
+check-banned: $(LIB_DIR)/summary.txt
+	@mkdir -p build/checks
+	@python3 flow/check_cells.py --approved $(LIB_DIR)/approved_cells.txt $(BANNED_CASE) \
+	  > build/checks/banned_cells.log; status=$$?; cat build/checks/banned_cells.log; test $$status -eq 1
+	@grep -q 'u_nand NAND2xp5_ASAP7_75t_R$$' build/checks/banned_cells.log
+	@grep -q 'u_aoi AOI31xp33_ASAP7_75t_SL$$' build/checks/banned_cells.log
+	@! grep -qE 'u_(inv|buf|flop) ' build/checks/banned_cells.log
+	@python3 flow/slvt_share.py $(BANNED_CASE) > build/checks/banned_vt.log; status=$$?; \
+	  cat build/checks/banned_vt.log; test $$status -eq 1
+	@grep -q 'u_flop DFFHQNx1_ASAP7_75t_SL is a register' build/checks/banned_vt.log
+	@grep -q 'SLVT share 60.0% above 32%' build/checks/banned_vt.log
+	@echo "check-banned: both checks reject $(BANNED_CASE) as expected"
