@@ -14,6 +14,8 @@
     "rtl/tsd_inv8.sv",
     "rtl/tsd_recon.sv",
     "rtl/tsd_frontend.sv",
+    "rtl/tsd_bit_table.sv",
+    "rtl/tsd_ctx_update.sv",
     "rtl/tsd_rate4.sv",
     "rtl/tsd_rate8.sv",
     "rtl/tsd_ctx_port.sv",
@@ -25,26 +27,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tsd_tb",
-    "files": ["tb/tsd_tb.sv"],
+    "files": [
+      "tb/tsd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload +case=workload"]
+    "plusargs": [
+      "+test=workload +case=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tsd.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fakeram7_64x28", "fakeram7_64x256"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram7_64x28",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_mb", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["ITU-T H.264, Advanced video coding for generic audiovisual services"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_mb",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ITU-T H.264, Advanced video coding for generic audiovisual services"
+    ]
+  }
 }
