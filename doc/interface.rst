@@ -236,7 +236,7 @@ Port delays are shares of the period of the port's clock, counted from the mean 
      - 50%
      - read data, valid while ``rb_ack`` is high
 
-Every valid, ready and data output comes from a flop. Every input is captured by a flop before any logic. A ready output never depends combinationally on another port.
+Every valid, ready and data output comes from a flop. Every valid and data input is captured by a flop before any logic. ``lev_ready`` and ``rec_ready`` only enable the output flops of their stream, because a beat moves at the edge at which they are sampled. A ready output never depends combinationally on another port.
 
 Streams
 -------
@@ -347,7 +347,7 @@ The register port runs on ``reg_clk`` and uses a four-phase handshake.
 3. The host lowers ``rb_req``, and the unit then lowers ``rb_ack``.
 4. The host raises ``rb_req`` again only after ``rb_ack`` is low.
 
-An access takes about 4 register clock cycles and 6 core clock cycles with no wait. Every address is acknowledged. An address that is not in the map reads 0 and ignores a write.
+An access takes about 5 register clock cycles from request to acknowledge with no wait. Every address is acknowledged. An address that is not in the map reads 0 and ignores a write.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -464,4 +464,4 @@ Each reset pin is synchronized into its clock by two flops. ``reg_rst_n`` is als
      - kept. See Meeting requests.
      - ``rb_ack`` low. An access in flight may complete or not.
 
-While its logic is in reset a port accepts nothing: ``mb_ready`` and ``ctx_ready`` are low and ``rb_ack`` stays low. The first cycle after a reset ends is a normal cycle: a beat or a request presented then is taken as usual.
+While its logic is in reset a port accepts nothing: ``mb_ready`` and ``ctx_ready`` are low and ``rb_ack`` stays low. The synchronizers end a reset two or three clock edges after the pin is released, and the ready outputs rise one cycle later. A beat or a request presented in the first cycle after the pin is released is held by its source as usual and taken once the port is ready.
