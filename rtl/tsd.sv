@@ -1,6 +1,6 @@
 // Hvar-TSD top: port buffers, resets, clock gates, memories and read-port arbitration.
 module tsd #(
-  parameter int QUANT_LANES = 4
+  parameter int QUANT_LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
