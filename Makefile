@@ -1,7 +1,6 @@
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 
-QUANT_LANES ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28 fakeram7_64x256
 
@@ -67,3 +66,24 @@ check-banned: $(LIB_DIR)/summary.txt
 	@grep -q 'u_flop DFFHQNx1_ASAP7_75t_SL is a register' build/checks/banned_vt.log
 	@grep -q 'SLVT share 60.0% above 32%' build/checks/banned_vt.log
 	@echo "check-banned: both checks reject $(BANNED_CASE) as expected"
+
+# CONTINUOUS INTEGRATION
+# The README's test command. Sign-off runs each get their own folder, since a run empties its folder.
+SIGNOFF_CONFIG := signoff/tsd.toml
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-model ci-function ci-flow ci-early
+
+ci: ci-model ci-function check-banned check-targets-bad ci-flow ci-early
+	@echo "ci: all steps passed"
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/ci_function
+
+ci-flow: check-cells slvt check-targets equiv-synth
+
+ci-early: build/layout/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def -j $(THREADS) --out build/signoff/ci_early

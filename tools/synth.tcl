@@ -1,5 +1,5 @@
-lassign $argv lib_dir sdc out_dir lanes
-set sources [lrange $argv 4 end]
+lassign $argv lib_dir sdc out_dir
+set sources [lrange $argv 3 end]
 if {[info exists ::env(PLATFORM_DIR)]} {
     set platform $::env(PLATFORM_DIR)
 } else {
@@ -42,7 +42,7 @@ set_dont_use $barred
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # DESIGN
-read_rtl -top tsd -parameter QUANT_LANES=$lanes {*}$sources
+read_rtl -top tsd {*}$sources
 set_reset_inputs {rst_n reg_rst_n}
 
 # Registers stay as written, holding their own value and never its complement, so that the equivalence

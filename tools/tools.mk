@@ -9,7 +9,7 @@ THREADS ?= 4
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_NETLIST := $(SYNTH_DIR)/tsd.v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
-SYNTH_CMD = $(GATESYN) $(SYNTH_SCRIPT) $(LIB_DIR) $(FUNC_SDC) $(SYNTH_DIR) $(QUANT_LANES) $(RTL)
+SYNTH_CMD = $(GATESYN) $(SYNTH_SCRIPT) $(LIB_DIR) $(FUNC_SDC) $(SYNTH_DIR) $(RTL)
 
 build/stamps/synth.sha: FORCE $(LIB_DIR)/summary.txt
 	@$(STAMP) $@ --text '$(SYNTH_CMD)' build/stamps/lib.sha $(SYNTH_SCRIPT) $(FUNC_SDC) $(RTL)
@@ -27,7 +27,7 @@ $(SYNTH_NETLIST): build/stamps/synth.sha
 # The checker refuses inputs in its working folder and paths through a link, so each job runs in the
 # real build folder with copies of its inputs one level below. Boxes are the memories, compared at their pins.
 EQUIV_LIBS = $(realpath $(shell cat $(LIB_DIR)/SS.txt) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib))
-EQUIV_REF_CMD = $(GATESYN) ref --top tsd -G QUANT_LANES=$(QUANT_LANES) --threads $(THREADS) \
+EQUIV_REF_CMD = $(GATESYN) ref --top tsd --threads $(THREADS) \
 	$(addprefix --lib ,$(EQUIV_LIBS)) --findings in/findings.txt -o in/ref.v $(realpath $(RTL))
 empty :=
 space := $(empty) $(empty)
