@@ -83,3 +83,11 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # period instead of a port budget, and have no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# SCAN PORTS
+# The chains do not shift in functional mode, so the scan ports have no budget here. They are bounded to
+# one core period, like the asynchronous inputs, with no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
