@@ -61,7 +61,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload +case=workload",
+      "+test=random +case=random +seed=1",
+      "+test=backpressure +case=random +seed=2",
+      "+test=registers +case=tables +seed=3",
+      "+test=banks +case=tables +seed=4",
+      "+test=contexts +case=contexts +seed=5",
+      "+test=core_reset +case=random +seed=6 +reg_phase_ns=0.9",
+      "+test=register_reset +case=random +seed=7 +reg_phase_ns=2.6",
+      "+test=extremes +case=extremes +seed=8"
     ]
   },
   "spec": "doc/spec.rst",
