@@ -74,10 +74,13 @@ module tsd #(
   logic         enable;
   logic         scale_bank;
   logic [1:0]   bank_held;
+  logic [1:0]   record_bank_held;
+  logic [1:0]   port_bank_held;
   logic         sched_idle;
 
   logic         beat_valid;
   logic         beat_first;
+  logic         beat_bank;      // SCALE_BANK when the beat was accepted at the port
   logic [63:0]  beat_orig;
   logic [63:0]  beat_pred;
   logic [31:0]  beat_header;
@@ -248,6 +251,7 @@ module tsd #(
   logic [63:0] mb_orig_in;
   logic [63:0] mb_pred_in;
   logic [31:0] mb_header_in;
+  logic        mb_bank_in;
   logic        mb_ready_last;    // mb_ready during the cycle that mb_valid_in was sampled
   logic        mb_accepted;
 
@@ -266,6 +270,7 @@ module tsd #(
     mb_orig_in   <= mb_orig;
     mb_pred_in   <= mb_pred;
     mb_header_in <= mb_header;
+    mb_bank_in   <= scale_bank;
   end
 
   assign mb_accepted = mb_valid_in && mb_ready_last;
@@ -273,7 +278,7 @@ module tsd #(
   // MACROBLOCK SKID BUFFER
   // mb_ready is a flop, so up to two more beats can arrive after it falls. A beat goes straight to
   // the input stage when the buffer is empty.
-  logic [160:0] skid_entry [2];
+  logic [161:0] skid_entry [2];
   logic [1:0]   skid_count;
   logic         skid_read;
   logic         skid_write;
@@ -283,8 +288,8 @@ module tsd #(
   logic         mb_ready_next;
 
   assign beat_valid = skid_count != 2'd0 || mb_accepted;
-  assign {beat_first, beat_orig, beat_pred, beat_header} =
-    (skid_count != 2'd0) ? skid_entry[skid_read] : {mb_first_in, mb_orig_in, mb_pred_in, mb_header_in};
+  assign {beat_bank, beat_first, beat_orig, beat_pred, beat_header} =
+    (skid_count != 2'd0) ? skid_entry[skid_read] : {mb_bank_in, mb_first_in, mb_orig_in, mb_pred_in, mb_header_in};
 
   assign skid_pop        = skid_count != 2'd0 && beat_ready;
   assign skid_push       = mb_accepted && (skid_count != 2'd0 || !beat_ready);
@@ -312,12 +317,30 @@ module tsd #(
 
   always_ff @(posedge clk) begin
     if (skid_push) begin
-      skid_entry[skid_write] <= {mb_first_in, mb_orig_in, mb_pred_in, mb_header_in};
+      skid_entry[skid_write] <= {mb_bank_in, mb_first_in, mb_orig_in, mb_pred_in, mb_header_in};
     end
   end
 
-  a_skid_room: assert property (@(posedge clk) disable iff (core_rst)
+  a_skid_room: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !skid_push || skid_count != 2'd2 || skid_pop);
+
+  // BANKS HELD AHEAD OF THE SCHEDULER
+  // A macroblock holds its bank from the edge that accepted its first beat. Until the scheduler has its
+  // record, the hold comes from the capture flops, the skid entries and the input stage.
+  always_comb begin
+    for (int scale = 0; scale < 2; scale++) begin
+      port_bank_held[scale] = (mb_accepted && mb_first_in && mb_bank_in == 1'(scale))
+                           || (input_active && input_bank == 1'(scale));
+      for (int entry = 0; entry < 2; entry++) begin
+        if ((skid_count == 2'd2 || (skid_count == 2'd1 && skid_read == 1'(entry)))
+            && skid_entry[entry][160] && skid_entry[entry][161] == 1'(scale)) begin
+          port_bank_held[scale] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign bank_held = record_bank_held | port_bank_held;
 
   // INPUT STAGE
   tsd_input u_input (
@@ -330,7 +353,7 @@ module tsd #(
     .beat_header     (beat_header),
     .beat_ready      (beat_ready),
     .half_free       (half_free),
-    .scale_bank      (scale_bank),
+    .beat_bank       (beat_bank),
     .accepting       (input_accepting),
     .active          (input_active),
     .write_enable    (input_write_enable),
@@ -405,7 +428,7 @@ module tsd #(
     .output_half         (output_half),
     .output_pred_release (output_pred_release),
     .output_done         (output_done),
-    .bank_held           (bank_held),
+    .bank_held           (record_bank_held),
     .idle                (sched_idle)
   );
 
@@ -683,7 +706,7 @@ module tsd #(
     end
   end
 
-  a_lev_room: assert property (@(posedge clk) disable iff (core_rst)
+  a_lev_room: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !(lev_push && lev_spare_valid));
 
   // RECONSTRUCTION SKID BUFFER
@@ -719,7 +742,7 @@ module tsd #(
     end
   end
 
-  a_rec_room: assert property (@(posedge clk) disable iff (core_rst)
+  a_rec_room: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !(rec_push && rec_spare_valid));
 
   // REGISTERS

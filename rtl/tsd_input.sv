@@ -11,7 +11,7 @@ module tsd_input (
   output logic        beat_ready,
 
   input  logic [1:0]  half_free,
-  input  logic        scale_bank,
+  input  logic        beat_bank,
   output logic        accepting,    // a beat of the current or next macroblock can be taken
   output logic        active,       // inside a macroblock
 
@@ -104,7 +104,7 @@ module tsd_input (
       lambda     <= beat_header[21:6];
       allow_8x8  <= beat_header[22];
       tag        <= beat_header[31:24];
-      bank       <= scale_bank;
+      bank       <= beat_bank;
     end
   end
 

@@ -671,6 +671,6 @@ module tsd_rate8 (
   assign finish = total_valid && total_final;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !loop_valid || contexts_loaded);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !loop_valid || contexts_loaded);
 
 endmodule

@@ -264,13 +264,13 @@ module tsd_sched (
   end
 
   // CHECKS
-  a_frontend_done: assert property (@(posedge clk) disable iff (rst)
+  a_frontend_done: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !frontend_done || frontend_running);
-  a_rate4_result_taken: assert property (@(posedge clk) disable iff (rst)
+  a_rate4_result_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(rate4_done && rate4_finished));
-  a_rate8_result_taken: assert property (@(posedge clk) disable iff (rst)
+  a_rate8_result_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(rate8_done && rate8_finished));
-  a_decide_output_free: assert property (@(posedge clk) disable iff (rst)
+  a_decide_output_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(decide_done && output_running));
 
 endmodule
