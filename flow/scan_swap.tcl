@@ -36,3 +36,59 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: $swapped flops swapped to SDFH"
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the clock gates it infers low, and shift would stop behind them, so
+# each such pin moves to scan_en. A gate whose test enable is on any other net stops the run.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} {
+    error "clock gate [$inst getName] has its test enable on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+}
+
+# Ties that drive nothing any more go, with their nets.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getIoType] eq "OUTPUT"} {
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getIoType] eq "OUTPUT"} {
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "scan: $opened inferred clock gates moved to scan_en, $removed idle ties removed"
