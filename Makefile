@@ -38,13 +38,15 @@ BANNED_CASE := tests/cases/banned_cell.v
 
 -include flow/layout.mk
 
-.PHONY: lib synth equiv-synth check-cells slvt check-banned
+.PHONY: lib synth equiv-synth equiv-layout check-cells slvt check-banned
 
 lib: $(LIB_DIR)/summary.txt
 
 synth: $(SYNTH_NETLIST)
 
 equiv-synth: build/equiv/synth/report.json
+
+equiv-layout: build/equiv/layout/report.json
 
 check-cells: $(LIB_DIR)/summary.txt $(CHECK_CELLS_FILES)
 	python3 flow/check_cells.py --approved $(LIB_DIR)/approved_cells.txt $(CHECK_CELLS_FILES)
@@ -83,7 +85,7 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/ci_function
 
-ci-flow: check-cells slvt check-targets equiv-synth
+ci-flow: check-cells slvt check-targets equiv-layout scan-shift
 
 ci-early: build/layout/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def -j $(THREADS) --out build/signoff/ci_early
