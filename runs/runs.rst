@@ -1,0 +1,48 @@
+Runs
+====
+
+One row a run that decided something. Timing is at the slow corner in mode ``func`` with scan flops, clock gates, 5% OCV and uncertainty in. Before the clock tree, clocks are ideal and wires are placement estimates. Cell counts are instances in the DEF (macros, taps and ties included) unless the row says synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01 lanes
+     - 6370284
+     - synthesis at 2, 4 and 8 lanes
+     - 54,436 / 58,948 / 68,706 (synthesis)
+     - -16 / -18 / -18 (estimate)
+     -
+     -
+     -
+     -
+     - 13,642 / 14,254 / 15,675 (synthesis)
+   * - r02 first placement
+     - 6370284
+     - detailed placement
+     - 62,242
+     - +3
+     - 0
+     - not timed
+     - 0.098 (placer)
+     - not routed
+     - core 28,234, cells 10,494
+   * - r03 trial netlist
+     - 5a47641
+     - detailed placement
+     - 58,704 (51,211 synthesis)
+     - +44
+     - 0
+     - not timed
+     - 0.099 (placer)
+     - not routed
+     - core 27,876, cells 10,271
