@@ -39,3 +39,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and reach the flops only through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the synchronizers are bypassed so that the resets are controlled from the pins, and the pins are held while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+reason = "register request from reg_clk into clk, four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "register acknowledge from clk into reg_clk, four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_write", "u_regs.held_word", "u_regs.held_data"]
+reason = "address, direction and write data are held in reg_clk flops while the request is high, and the core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "read data is held in clk flops while the acknowledge is high, and reg_clk captures it only after the synchronized acknowledge"
