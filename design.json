@@ -69,7 +69,9 @@
       "+test=contexts +case=contexts +seed=5",
       "+test=core_reset +case=random +seed=6 +reg_phase_ns=0.9",
       "+test=register_reset +case=random +seed=7 +reg_phase_ns=2.6",
-      "+test=extremes +case=extremes +seed=8"
+      "+test=extremes +case=extremes +seed=8",
+      "+test=thresholds +case=thresholds +seed=9",
+      "+test=test_mode +case=random +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

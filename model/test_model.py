@@ -292,3 +292,53 @@ def test_vectors_up_to_date():
             for path in sorted((tsd.CASES / name).glob('*.hex')):
                 fresh = Path(folder) / name / path.name
                 assert fresh.read_text() == path.read_text(), path
+
+
+# THRESHOLD CASE
+
+def flips(front, mb, rates4, nonzero4, rates8, nonzero8, limit):
+    """(size, sign) of every single-quadrant rate change of at most limit that the streams would show."""
+    def shown(moved4, moved8):
+        decision = tsd.decide(front, mb, moved4, nonzero4, moved8, nonzero8)
+        return decision.flag8, decision.cbp
+
+    before = shown(rates4, rates8)
+    found = set()
+    for size, rates in ((4, rates4), (8, rates8)):
+        for q in range(4):
+            for step in range(-limit, limit + 1):
+                moved = list(rates)
+                moved[q] = max(0, moved[q] + step)
+                if shown(*((moved, rates8) if size == 4 else (rates4, moved))) != before:
+                    found.add((size, 1 if step > 0 else -1))
+    return found
+
+
+def test_thresholds_within_a_few_sixteenths():
+    case = tsd.load_case('thresholds')
+    count = len(case['macroblocks'])
+    seen = {}
+    for m, mb in enumerate(case['macroblocks']):
+        config = case['config'][m]
+        snapshot = gen_cases.snapshot_set(m, count, case['sets'])
+        front = tsd.front_end(mb, case['fwd'][config >> 1], case['inv'][config >> 1], config & 1)
+        rates4, nonzero4 = rate.rate4(front.levels4, case['snap4'][snapshot])
+        rates8, nonzero8 = rate.rate8(front.levels8, case['snap8'][snapshot])
+        found = flips(front, mb, rates4, nonzero4, rates8, nonzero8, 4)
+        assert found, f'mb {m}: no rate change of 4/16 bit or less changes its decision'
+        for key in found:
+            seen[key] = seen.get(key, 0) + 1
+
+    # Both estimators, with rates too high and too low.
+    assert all(seen.get((size, sign), 0) >= count // 6 for size in (4, 8) for sign in (1, -1)), seen
+
+
+def test_threshold_snapshots_cover_states():
+    case = tsd.load_case('thresholds')
+    used4 = tables.CTX4_COUNT
+    used8 = tables.CTX8_ABS + 10
+    contexts = [rate.contexts_from_words(case['snap4'][s])[:used4]
+                + rate.contexts_from_words(case['snap8'][s])[:used8] for s in range(case['sets'])]
+    for n in range(used4 + used8):
+        assert {contexts[s][n] >> 6 for s in range(case['sets'])} == {0, 1}, n
+    assert {state & 63 for states in contexts for state in states} == set(range(63))

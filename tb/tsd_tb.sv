@@ -179,7 +179,7 @@ module tsd_tb;
   longint cycle_budget = 0;
 
   function automatic string default_case(input string test);
-    if (test == "workload" || test == "contexts" || test == "extremes")
+    if (test == "workload" || test == "contexts" || test == "extremes" || test == "thresholds")
       return test;
     if (test == "registers" || test == "banks")
       return "tables";
@@ -1826,6 +1826,134 @@ module tsd_tb;
     wait_drained();
   endtask
 
+  // The case is tuned in thirds, each to one snapshot set, so that every
+  // decision sits a rate step or two from its threshold. Each set is
+  // committed for both sizes through the context port with the pipeline empty.
+  function automatic int tuned_set(input int m);
+    return m * set_count / mb_count;
+  endfunction
+
+  task automatic run_thresholds();
+    start_up(1'b0, 1'b1);
+    lev_mode = READY_ALWAYS;
+    rec_mode = READY_ALWAYS;
+    for (int m = 0; m < mb_count; m++) begin
+      if (m > 0 && tuned_set(m) != tuned_set(m - 1)) begin
+        wait_drained();
+        context_return(0, tuned_set(m), cycle, 1'b0);
+        context_return(1, tuned_set(m), cycle, 1'b0);
+      end
+      queue_mb(m);
+    end
+    wait_drained();
+    for (int s = 0; s < serial_total; s++)
+      if (serial_set4[s] != tuned_set(serial_mb[s]) || serial_set8[s] != tuned_set(serial_mb[s]))
+        fail($sformatf("mb %0d used snapshot sets %0d/%0d, committed set %0d", serial_mb[s], serial_set4[s], serial_set8[s], tuned_set(serial_mb[s])));
+  endtask
+
+  // Test mode replaces every synchronized reset by its pin, so a reset acts at
+  // the first edge of its clock while the pin is low, and the ready outputs
+  // return one cycle after the first edge with the pin high.
+  task automatic core_reset_test_mode(input int first_job);
+    if (!ctx_ready)
+      fail("ctx_ready low with no context return in progress");
+    core_reset_begin();
+    @(posedge clk);
+    #(clk_period_ns * 0.2);
+    if (mb_ready || ctx_ready || lev_valid || rec_valid)
+      fail($sformatf("one clk edge into a test-mode core reset: mb_ready %0b ctx_ready %0b lev_valid %0b rec_valid %0b, expected all low",
+                     mb_ready, ctx_ready, lev_valid, rec_valid));
+    repeat (4)
+      @(posedge clk);
+    core_reset_end();
+    if (first_job >= 0) begin
+      queue_mb(first_job);
+      if (jobs_cleared == jobs_queued - 1)
+        jobs_cleared++;
+    end
+    repeat (2)
+      @(posedge clk);
+    #(clk_period_ns * 0.2);
+    if (!ctx_ready || !mb_ready)
+      fail($sformatf("two clk edges after a test-mode core reset: ctx_ready %0b mb_ready %0b, expected both high", ctx_ready, mb_ready));
+  endtask
+
+  task automatic run_test_mode();
+    int m;
+
+    test_mode = 1'b1;
+    start_up(1'b1, 1'b1);
+    lev_mode = READY_RANDOM;
+    rec_mode = READY_RANDOM;
+    ready_per_mille = 800;
+
+    // traffic with every clock gate open
+    for (m = 0; m < 8; m++)
+      queue_mb(m);
+    wait_drained();
+
+    // core reset from the pin, idle and then mid-macroblock
+    m = find_mb(scale_bank_now, 8);
+    if (m < 0)
+      fail("no macroblock of the case is ready on the current scale bank");
+    core_reset_test_mode(m);
+    wait_drained();
+    for (m = 9; m < 13; m++)
+      queue_mb(m);
+    while (!(jobs_started == jobs_queued - 1 && source_beat == 9))
+      @(posedge clk);
+    core_reset_test_mode(-1);
+    wait_drained();
+
+    // register reset from the pin while rb_ack is high
+    scale_bank_write(1 - scale_bank_now);
+    reg_expect(ADDR_SCALE_BANK, 32'h1, 32'(scale_bank_now), "SCALE_BANK before a test-mode register reset");
+    fork
+      id_expect("ID read cut by a test-mode register reset");
+      begin
+        do
+          @(posedge reg_clk);
+        while (!rb_ack);
+        #(reg_period_ns * 0.2);
+        register_reset_begin();
+        @(posedge reg_clk);
+        #(reg_period_ns * 0.1);
+        if (rb_ack)
+          fail("rb_ack still high one reg_clk edge into a test-mode register reset");
+        repeat (4)
+          @(posedge reg_clk);
+        register_reset_end();
+      end
+    join
+
+    // the configuration was reset from the same pin
+    reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "CONTROL after a test-mode register reset");
+    reg_expect(ADDR_SCALE_BANK, 32'h1, 32'h0, "SCALE_BANK after a test-mode register reset");
+    status_expect_generations("after a test-mode register reset");
+    control_write(1'b1);
+
+    // register reset from the pin with macroblocks in flight
+    for (m = 13; m < 17; m++)
+      queue_mb(m);
+    wait_started();
+    @(negedge reg_clk);
+    register_reset_begin();
+    @(posedge reg_clk);
+    #(reg_period_ns * 0.1);
+    if (rb_ack)
+      fail("rb_ack high one reg_clk edge into a test-mode register reset");
+    repeat (4)
+      @(posedge reg_clk);
+    register_reset_end();
+    reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "CONTROL after a test-mode register reset in traffic");
+    control_write(1'b1);
+
+    // traffic after the resets
+    for (m = 17; m < 28; m++)
+      queue_mb(m);
+    wait_drained();
+  endtask
+
   // MAIN
 
   initial begin
@@ -1867,7 +1995,7 @@ module tsd_tb;
     watchdog_cycles += 20000;
 
     if (!(test_name inside {"workload", "random", "backpressure", "registers", "banks", "contexts",
-                            "core_reset", "register_reset", "extremes"})) begin
+                            "core_reset", "register_reset", "extremes", "thresholds", "test_mode"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -1950,6 +2078,22 @@ module tsd_tb;
     wait (run_ready);
     if (test_name == "extremes") begin
       run_extremes();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "thresholds") begin
+      run_thresholds();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "test_mode") begin
+      run_test_mode();
       end_run();
     end
   end
