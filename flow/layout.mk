@@ -11,8 +11,20 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(LIBRARY_INPUTS) flow/config.mk \
   flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl $(PDN_TCL) flow/pins.tcl
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(SDC_FILE) $(LIBRARY_INPUTS) flow/config.mk \
   flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl
+CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) flow/config.mk flow/cts.tcl
+ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) flow/config.mk flow/route.tcl
+FINISH_INPUTS = $(LAYOUT_DIR)/5_route.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) flow/config.mk flow/finish.tcl
+GDS_INPUTS = $(LAYOUT_DIR)/6_final.def $(GDS_FILES) $(GDS_LAYER_MAP) flow/config.mk flow/gds.py
+GDS_CMD = python3 flow/gds.py --def $(LAYOUT_DIR)/6_final.def --tech $(GDS_LAYER_MAP) \
+  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) $(addprefix --gds ,$(GDS_FILES)) \
+  --allow-empty '$(GDS_ALLOW_EMPTY)' --output $(LAYOUT_DIR)/6_final.gds
+VIEW_CORNERS = slow fast typical
+VIEWS_DIR = $(LAYOUT_DIR)/views
+VIEWS_INPUTS = $(LAYOUT_DIR)/6_final.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) $(TYPICAL_LIB_LIST) \
+  flow/config.mk flow/views.tcl
+IR_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) $(LIBRARY_INPUTS) $(TYPICAL_LIB_LIST) flow/config.mk flow/ir.tcl
 
-.PHONY: floorplan place layout-image check-targets check-targets-bad FORCE
+.PHONY: floorplan place cts route finish gds views ir layout-image route-image check-targets check-targets-bad FORCE
 
 # FLOORPLAN
 build/stamps/floorplan.sha: $(SYNTH_NETLIST_FILES) $(RESTRICTED_LIB_DIR)/summary.txt FORCE
@@ -39,6 +51,80 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/3_place.odb flow/place_image.tcl
 place: $(LAYOUT_DIR)/3_place.odb
 
 layout-image: $(LAYOUT_DIR)/place.png
+
+# CLOCK TREE
+build/stamps/cts.sha: $(LAYOUT_DIR)/3_place.odb $(SDC_FILE) FORCE
+	@$(STAMP) $@ --text '$(LAYOUT_RUN) $(CTS_ARGS)' $(CTS_INPUTS)
+
+$(LAYOUT_DIR)/4_cts.odb: build/stamps/cts.sha
+	RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/cts.tcl > $(LAYOUT_DIR)/4_cts.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/4_cts.log; exit 1; }
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+
+# ROUTING
+build/stamps/route.sha: $(LAYOUT_DIR)/4_cts.odb $(SDC_FILE) FORCE
+	@$(STAMP) $@ --text '$(LAYOUT_RUN)' $(ROUTE_INPUTS)
+
+$(LAYOUT_DIR)/5_route.odb: build/stamps/route.sha
+	RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/route.tcl > $(LAYOUT_DIR)/5_route.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/5_route.log; exit 1; }
+
+route: $(LAYOUT_DIR)/5_route.odb
+
+# FILL AND FINAL NETLIST
+build/stamps/finish.sha: $(LAYOUT_DIR)/5_route.odb $(SDC_FILE) FORCE
+	@$(STAMP) $@ --text '$(LAYOUT_RUN)' $(FINISH_INPUTS)
+
+$(LAYOUT_DIR)/6_final.odb: build/stamps/finish.sha
+	RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/finish.tcl > $(LAYOUT_DIR)/6_final.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/6_final.log; exit 1; }
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
+
+finish: $(LAYOUT_DIR)/6_final.odb
+
+# GDS
+build/stamps/gds.sha: $(LAYOUT_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ --text '$(GDS_CMD)' $(GDS_INPUTS)
+
+$(LAYOUT_DIR)/6_final.gds: build/stamps/gds.sha
+	$(GDS_CMD) > $(LAYOUT_DIR)/6_final_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_final_gds.log; exit 1; }
+
+gds: $(LAYOUT_DIR)/6_final.gds
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, because a
+# session with several corners gives the fast view the slow clock-to-output.
+build/stamps/views.sha: $(LAYOUT_DIR)/6_final.odb $(SDC_FILE) FORCE
+	@$(STAMP) $@ --text '$(LAYOUT_RUN) $(VIEW_CORNERS)' $(VIEWS_INPUTS)
+
+$(VIEWS_DIR)/tsd.lef: build/stamps/views.sha
+	@mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/views.tcl \
+	    > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+
+views: $(VIEWS_DIR)/tsd.lef
+
+# IR DROP
+build/stamps/ir.sha: $(LAYOUT_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ --text '$(LAYOUT_RUN)' $(IR_INPUTS)
+
+$(LAYOUT_DIR)/ir/ir.rpt: build/stamps/ir.sha
+	@mkdir -p $(LAYOUT_DIR)/ir
+	RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/ir.tcl > $(LAYOUT_DIR)/ir/ir.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/ir/ir.log; exit 1; }
+
+ir: $(LAYOUT_DIR)/ir/ir.rpt
+
+# ROUTED LAYOUT AND CONGESTION PICTURES
+$(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/6_final.def flow/config.mk flow/route_image.tcl
+	RESULTS_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -no_splash -exit flow/route_image.tcl \
+	  > $(LAYOUT_DIR)/route_image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/route_image.log; exit 1; }
+
+route-image: $(LAYOUT_DIR)/route.png
 
 # TARGET CHECK
 check-targets: $(LAYOUT_DIR)/3_place.odb

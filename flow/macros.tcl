@@ -23,6 +23,12 @@ proc place_memory {instance master_name x y} {
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set x_dbu [expr {$core_x + round($x * $dbu / $site) * $site}]
   set y_dbu [expr {$core_y + round($y * $dbu)}]
+  # Memory pins sit on M4 tracks only if the memory's origin does, so y snaps down to the M4 pitch.
+  set pitch [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]
+  set y_dbu [expr {($y_dbu / $pitch) * $pitch}]
+  if {$y_dbu < $core_y} {
+    incr y_dbu $pitch
+  }
   $inst setOrient MY
   $inst setLocation $x_dbu $y_dbu
   $inst setPlacementStatus FIRM

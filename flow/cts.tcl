@@ -1,0 +1,250 @@
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+set libraries [dict create]
+foreach {corner list} [list slow $::env(LIB_LIST) fast $::env(FAST_LIB_LIST)] {
+  set file [open $list]
+  set files [read $file]
+  close $file
+  foreach lib $files {
+    read_liberty $lib
+  }
+  dict set libraries $corner [concat $files $::env(MACRO_LIB_FILES)]
+}
+foreach lib $::env(MACRO_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# MODES AND CORNERS
+# Both modes are loaded side by side, because the functional constraints cut
+# the scan ports that shift mode times, and one file read over the other would
+# keep that cut.
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    define_scene ${corner}_$mode -mode $mode -liberty [dict get $libraries $corner]
+  }
+}
+
+# PARASITICS AND CELLS
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+set patterns $::env(DONT_USE_CELLS)
+if {[file exists $::env(DONT_USE_FILE)]} {
+  set file [open $::env(DONT_USE_FILE)]
+  lappend patterns {*}[read $file]
+  close $file
+}
+set dont_use {}
+foreach pattern $patterns {
+  if {[llength [get_lib_cells -quiet $pattern]]} {
+    lappend dont_use $pattern
+  }
+}
+set_dont_use $dont_use
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# PORT BUFFERS
+# Every port that switches must meet a buffer, not logic. Clock ports and
+# inputs held by case analysis are left out.
+buffer_ports
+
+# MEMORY CLOCK PINS
+# The tree builder would put the memories on a macro tree of their own, clocked
+# well ahead of the registers. Their clock pins come off before the tree is
+# built and go back onto the register tree afterwards.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lappend memory_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $memory_pins] memory clock pins taken off their nets"
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(CTS_ARGS)
+
+# CONSTRAINTS WITH THE TREE BUILT
+# Port budgets count from the mean register clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+
+# MEMORIES ON THE REGISTER TREE
+# Each memory gets a buffer of its own near its clock pins. The buffer is driven
+# from the net above the nearest leaf buffer, or from the one above that,
+# whichever brings the memory closer to the mean register arrival at the slow
+# corner. A memory clock pin loads its buffer like 40 flops, so at leaf depth it
+# comes late. The walk up and down the tree follows buffers alone and never
+# passes a clock gate.
+proc tree_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set loads 0
+      set buffers 0
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+          if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+            incr buffers
+          }
+        }
+      }
+      if {$buffers == 0 && $loads > 0} {
+        lappend leaves $inst
+      } else {
+        lappend pending $output
+      }
+    }
+  }
+  return $leaves
+}
+
+proc net_above {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return ""
+}
+
+proc clock_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  with_output_to_variable text {
+    report_arrival -scene slow_func -digits 3 $pin
+  }
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text - clock early late]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return [list $clock [expr {($early + $late) / 2}]]
+}
+
+set memories [dict create]
+set leaves [dict create]
+foreach item $memory_pins {
+  lassign $item iterm net
+  dict lappend memories [[$iterm getInst] getName] $item
+  if {![dict exists $leaves $net]} {
+    dict set leaves $net [tree_leaves $net]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_PLACE_HALO) * $dbu)}]
+set index 0
+dict for {name items} $memories {
+  lassign [lindex $items 0] iterm net
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set best_distance 0
+  foreach leaf [dict get $leaves $net] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best_distance} {
+      set nearest $leaf
+      set best_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    foreach item $items {
+      lassign $item iterm net
+      $iterm connect $net
+    }
+    puts "cts: $name has no tree below [$net getName] and stays on it"
+    continue
+  }
+
+  set master [$db findMaster $::env(CTS_ROOT_BUF)]
+  set buffer [odb::dbInst_create $block $master "memory_clock_buffer_$index"]
+  set memory_net [odb::dbNet_create $block "memory_clock_$index"]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm Y] connect $memory_net
+  foreach item $items {
+    [lindex $item 0] connect $memory_net
+  }
+  set memory_box [[$iterm getInst] getBBox]
+  if {$pin_x > ([$memory_box xMin] + [$memory_box xMax]) / 2} {
+    set x [expr {[$memory_box xMax] + $halo}]
+  } else {
+    set x [expr {[$memory_box xMin] - $halo - [$master getWidth]}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+
+  set candidates [list [[$nearest findITerm A] getNet]]
+  set above [net_above [lindex $candidates 0]]
+  if {$above ne "" && $above ne "NULL"} {
+    lappend candidates $above
+  }
+  set best ""
+  foreach candidate $candidates {
+    [$buffer findITerm A] connect $candidate
+    estimate_parasitics -placement
+    lassign [clock_arrival $iterm] clock arrival
+    set gap [expr {$arrival - [mean_clock_arrival $clock slow_func]}]
+    if {$best eq "" || abs($gap) < abs([lindex $best 1])} {
+      set best [list $candidate $gap]
+    }
+    [$buffer findITerm A] disconnect
+  }
+  lassign $best driver gap
+  [$buffer findITerm A] connect $driver
+  puts [format "cts: %s on %s from %s, %+.1f ps from the mean register arrival" \
+    $name [$memory_net getName] [$driver getName] $gap]
+  incr index
+}
+global_connect
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_cts
+report_clock_skew
+foreach scene {slow_func fast_func slow_shift fast_shift} {
+  puts [format "cts %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f (ps)" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
+report_design_area
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def
