@@ -89,3 +89,30 @@ ci-flow: check-cells slvt check-targets equiv-layout scan-shift
 
 ci-early: build/layout/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def -j $(THREADS) --out build/signoff/ci_early
+
+# SIGN-OFF
+# The whole sign-off run, then our own checks on the routed design. Every check runs even after one
+# fails, and the target fails if any did.
+LAYOUT_NETLISTS := $(SYNTH_NETLIST) build/layout/3_place.def build/layout/4_cts.def build/layout/5_route.def \
+	build/layout/6_final.def
+
+.PHONY: signoff signoff-own
+
+signoff: build/layout/6_final.gds build/layout/views/tsd.lef build/layout/ir/ir.rpt
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-own: build/layout/6_final.gds
+	@failed=""; \
+	python3 flow/check_cells.py --approved $(LIB_DIR)/approved_cells.txt $(LAYOUT_NETLISTS) || failed="$$failed cells"; \
+	python3 flow/slvt_share.py build/layout/6_final.def || failed="$$failed slvt"; \
+	python3 flow/check_targets.py --floorplan build/layout/2_floorplan.def \
+	  --placed build/layout/6_final.def || failed="$$failed targets"; \
+	tools/scan_shift.sh --netlist build/layout/6_final.v --chains build/layout/scan_chains.txt || failed="$$failed scan"; \
+	THREADS=$(THREADS) tools/equiv.sh --layout --netlist build/layout/6_final.v || failed="$$failed equivalence"; \
+	tools/fourstate.sh || failed="$$failed four-state"; \
+	tools/throughput.sh || failed="$$failed throughput"; \
+	if [ -n "$$failed" ]; then echo "signoff-own: failed:$$failed"; exit 1; fi; \
+	echo "signoff-own: all own checks passed"
