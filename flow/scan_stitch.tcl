@@ -215,7 +215,7 @@ foreach inst [$block getInsts] {
 # Sinks are grouped by location, a buffer drives each group from its centre,
 # and groups of buffers are buffered again until the port drives few loads.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set buffer_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
 set fanout $::env(SCAN_ENABLE_FANOUT)
 set sinks {}
 foreach iterm [$scan_enable getITerms] {

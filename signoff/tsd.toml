@@ -72,3 +72,9 @@ reason = "address, direction and write data are held in reg_clk flops while the 
 scheme = "qualified"
 from = ["u_regs.read_data"]
 reason = "read data is held in clk flops while the acknowledge is high, and reg_clk captures it only after the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["mb_header[23]", "rb_addr[0]", "rb_addr[1]"]
+reason = "the interface note reserves header bit 23 and ignores the byte offset of register addresses"
