@@ -46,3 +46,13 @@ One row a run that decided something. Timing is at the slow corner in mode ``fun
      - 0.099 (placer)
      - not routed
      - core 27,876, cells 10,271
+   * - r04 first full pass
+     - df8c529
+     - GDS, whole sign-off run (25 passed, 4 failed)
+     - 69,789 (155,292 with fill)
+     - +41.4 (SS)
+     - 0
+     - +7.1 (FF)
+     - 0 (router)
+     - 0 router, 0 deck
+     - die 29,367, cells 11,707
