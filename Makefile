@@ -72,7 +72,7 @@ check-banned: $(LIB_DIR)/summary.txt
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off runs each get their own folder, since a run empties its folder.
 SIGNOFF_CONFIG := signoff/tsd.toml
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-function ci-flow ci-early
 
