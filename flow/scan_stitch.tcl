@@ -215,6 +215,7 @@ foreach inst [$block getInsts] {
 # Sinks are grouped by location, a buffer drives each group from its centre,
 # and groups of buffers are buffered again until the port drives few loads.
 set scan_enable [[$block findBTerm scan_en] getNet]
+$scan_enable setDoNotTouch 0
 set buffer_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
 set fanout $::env(SCAN_ENABLE_FANOUT)
 set sinks {}
@@ -263,6 +264,17 @@ foreach item $sinks {
   set iterm [lindex $item 0]
   if {[$iterm getNet] eq "NULL"} {
     $iterm connect $scan_enable
+  }
+}
+
+# scan_en is a constant in both modes, so timing repair sees no path through the tree and would rebuffer
+# it with weak inverter pairs (365 ps of slew at the slow corner). The tree is sized here for its loads and
+# kept as built.
+$scan_enable setDoNotTouch 1
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
   }
 }
 global_connect

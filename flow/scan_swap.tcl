@@ -92,3 +92,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan: $opened inferred clock gates moved to scan_en, $removed idle ties removed"
+
+# Timing-driven placement would rebuffer scan_en with weak inverter pairs, since the net is a constant
+# in both modes and carries no timing. The stitching builds its tree instead.
+$scan_enable setDoNotTouch 1
