@@ -452,7 +452,19 @@ def check_scan(design, masters, settings):
             continue
         chain = []
         while True:
-            following = [instance for instance, pin in design.nets[net] if pin == "SI" and instance in flops]
+            # Port buffers and hold buffers may stand between a flop and the next scan input.
+            reached = []
+            nets = [net]
+            for _ in range(8):
+                beyond = []
+                for hop in nets:
+                    for instance, pin in design.nets.get(hop, []):
+                        if pin == "SI" and instance in flops:
+                            reached.append(instance)
+                        elif pin == "A" and instance != "PIN" and re.match(r"(BUF|INV)", master_of(instance)):
+                            beyond.append(pins_of[instance].get("Y"))
+                nets = [hop for hop in beyond if hop is not None]
+            following = reached
             if len(following) != 1:
                 break
             flop = following[0]
@@ -473,7 +485,7 @@ def check_scan(design, masters, settings):
                 for instance, pin in design.nets.get(net, []):
                     if instance == "PIN":
                         ends.append(pin)
-                    elif pin == "A" and master_of(instance).startswith("BUF"):
+                    elif pin == "A" and re.match(r"(BUF|INV)", master_of(instance)):
                         following.append(pins_of[instance].get("Y"))
             nets = following
         if f"scan_out[{index}]" not in ends:

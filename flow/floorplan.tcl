@@ -42,7 +42,10 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 set core_width [expr {round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height) * $row_height}]
+# The height is a whole number of 8-row steps (2.16 um, also 45 M4 tracks), so that a memory flush with
+# the north edge keeps its M4 pins on track.
+set height_step [expr {8 * $row_height}]
+set core_height [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $height_step) * $height_step}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -260,12 +260,22 @@ while {[llength $sinks] > $fanout} {
   set sinks $parents
   incr level
 }
+# ROOT BUFFER
+# The top buffers of the tree lie across the die, so a strong root at the pin drives them.
+set root [odb::dbInst_create $block [$db findMaster $::env(SCAN_ENABLE_ROOT_BUFFER)] scan_enable_root]
+set root_net [odb::dbNet_create $block scan_enable_root]
 foreach item $sinks {
   set iterm [lindex $item 0]
-  if {[$iterm getNet] eq "NULL"} {
-    $iterm connect $scan_enable
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
   }
+  $iterm connect $root_net
 }
+[$root findITerm Y] connect $root_net
+[$root findITerm A] connect $scan_enable
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+$root setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin]}]
+$root setPlacementStatus PLACED
 
 # scan_en is a constant in both modes, so timing repair sees no path through the tree and would rebuffer
 # it with weak inverter pairs (365 ps of slew at the slow corner). The tree is sized here for its loads and
