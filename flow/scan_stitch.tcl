@@ -233,8 +233,9 @@ while {[llength $sinks] > $fanout} {
     set column [lsort -integer -index 2 $column]
     for {set first 0} {$first < [llength $column]} {incr first $fanout} {
       set group [lrange $column $first [expr {$first + $fanout - 1}]]
+      # Buffer and net names differ, since a netlist cannot hold a cell and a wire of one name.
       set name "scan_enable_${level}_$group_index"
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
       set net [odb::dbNet_create $block $name]
       set sum_x 0
       set sum_y 0
@@ -262,7 +263,7 @@ while {[llength $sinks] > $fanout} {
 }
 # ROOT BUFFER
 # The top buffers of the tree lie across the die, so a strong root at the pin drives them.
-set root [odb::dbInst_create $block [$db findMaster $::env(SCAN_ENABLE_ROOT_BUFFER)] scan_enable_root]
+set root [odb::dbInst_create $block [$db findMaster $::env(SCAN_ENABLE_ROOT_BUFFER)] scan_enable_root_buffer]
 set root_net [odb::dbNet_create $block scan_enable_root]
 foreach item $sinks {
   set iterm [lindex $item 0]
