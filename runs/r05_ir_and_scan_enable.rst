@@ -46,4 +46,4 @@ The macro grid removes the core straps that run just east of ``u_level8_ram``'s 
 Scan enable
 -----------
 
-The 27 SE pins at 365 ps of slew were not behind our stitched tree at all. Timing-driven global placement rebuffers nets before the stitching, and it had rebuilt scan_en with INVx1 and INVx4 pairs, so the stitching found three loads and built nothing. scan_en is a constant in both modes, so repair had no timing to guide it. The net is now marked do-not-touch from the scan swap on, and the stitching builds its own tree of BUFx6f at a fanout of 16 (1,089, 72 and 6 buffers on three levels), also kept as built. With it the routed design had 0 violations, setup +17.6 ps at SS and hold +4.5 ps at FF.
+The 27 SE pins at 365 ps of slew were not behind our stitched tree at all. Timing-driven global placement rebuffers nets before the stitching, and it had rebuilt scan_en with INVx1 and INVx4 pairs, so the stitching found three loads and built nothing. scan_en is a constant in both modes, so repair had no timing to guide it. The net is now marked do-not-touch from the scan swap on, and the stitching builds its own tree of BUFx6f at a fanout of 16 (1,089, 72 and 6 buffers on three levels), also kept as built. A whole sign-off run on that tree still found 7 pins over the limit at its top (528 ps), where the pin's driver fed the six top buffers across the die, so a BUFx12f root now stands at the pin. With it the routed design had 0 violations, setup +17.6 ps at SS and hold +4.5 ps at FF.

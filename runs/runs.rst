@@ -56,3 +56,23 @@ One row a run that decided something. Timing is at the slow corner in mode ``fun
      - 0 (router)
      - 0 router, 0 deck
      - die 29,367, cells 11,707
+   * - r05 grid and scan enable experiments
+     - a928a3d
+     - routed, own IR analysis (three grid attempts)
+     - 
+     - +13.4 to +31.1 (flow's own)
+     - 0
+     - +4.5 to +7.3 (FF, flow's own)
+     - 0 (router)
+     - 0 or 314 router
+     - 
+   * - r06 sign-off
+     - b079606
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - 69,168 (154,059 with fill)
+     - +23.5 (SS)
+     - 0
+     - +4.9 (FF)
+     - 0 (router)
+     - 0 router, 0 deck
+     - die 29,311, cells 11,712

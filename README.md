@@ -2,36 +2,41 @@
 
 Hvar-TSD is the luma transform-size decision unit of an H.264 High-profile inter encoder. For each 16x16 macroblock it forms the residual, runs both the 4x4 and the 8x8 integer transforms, quantizes, dequantizes and reconstructs both exactly, estimates the CABAC rate of both level sets from working context states, and picks the transform size and the luma coded-block pattern with the lowest Lagrangian cost. It streams the chosen levels to the entropy coder and the chosen reconstruction to the deblocking filter. It is one hardened partition on ASAP7 at 1.06 GHz (943 ps), with ten SRAM macros and two quantizer lanes.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture is the placed trial netlist (run r03): memories MY along the north and south edges, input memories at the west edge, snapshot memories in the east, and the lower-density middle band.
+The routed layout of run r06: the scale memories north and south of the forward transforms, the input memories at the west edge, the level and reconstruction pairs in the centre east, the snapshot memories in the east. Fill and supply wires are not drawn.
 
 ## Targets
 
-Figures at the slow corner (SS, 0.63 V, 100 C) with OCV and uncertainty, unless stated. The run is in `runs/runs.rst`, the commit is where its inputs stand.
+Figures from the whole sign-off run r06 (`runs/r06_signoff.rst`), made on the layout that `make` builds at commit b079606, unless stated. Timing is at SS 0.63 V 100 C with 5% OCV and the specification's uncertainties, hold also at FF. Every figure that goes through a memory rests on its typical-only model and is an estimate.
 
-| target | limit | measured | run | commit |
-|---|---|---|---|---|
-| clock `clk` | 943 ps | WNS +44 ps, TNS 0 (placement, ideal clocks) | r03 | 5a47641 |
-| throughput (`bench_cycles_per_mb`) | at most 320 | 304 at 2 lanes, 274 at 8 | bench, throughput script | febb971 |
-| placed instances | about 50,000 | 58,704 (51,211 at synthesis) | r03 | 5a47641 |
-| starting utilization, aspect | 53%, 3:2, long side east-west | 52.97%, 1.4994, core 204.444 x 136.350 um | r03 | 5a47641 |
-| SLVT share of cells | at most 32% | see `make slvt` | r03 | 5a47641 |
-| cell list | no cell off the approved list | clean at synthesis and placement (`make check-cells`) | r03 | 5a47641 |
-| equivalence | placed netlist equal to the RTL | proved (scan enable and test mode at 0) | r03 | 5a47641 |
-| scan | 16 chains, none crossing clocks | 15 on `clk` (1,126 to 1,127 flops), 1 on `reg_clk` (81), shift simulation passes | r03 | 5a47641 |
-| coverage | 90% lines and branches | 99.9% lines, 99.5% branches | mutant run 1 | febb971 |
-| mutants | 85% of 30, 70% of 20 control | 76.7% and 90% | mutant run 1 | febb971 |
-| setup, hold at both corners, IR drop, DRC, LVS | sign-off limits | not yet run: the design is not routed | | |
+| target | limit | measured |
+|---|---|---|
+| setup, `func`, SS | 943 ps, slack at least 0 | +23.5 ps (WNS), TNS 0 |
+| hold, `func`, FF | slack at least 0 | +4.9 ps (+12.2 ps at TT, +20.7 ps at SS) |
+| setup and hold, `shift` | 5 ns, slack at least 0 | setup +178.1 ps at SS, hold +4.9 ps at FF |
+| throughput (`bench_cycles_per_mb`) | at most 320 | 303 at 2 lanes, 274 at 8 (`tools/throughput.sh`) |
+| placed instances | about 50,000 | 69,168 (51,211 at synthesis) |
+| starting utilization, outline | 53%, 3:2, long side east-west | 53.07%, core 204.444 x 136.080 um, die 208.764 x 140.400 um |
+| routing layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7 |
+| static IR drop | at most 2% each rail | 1.75% (12.2 mV) at 74.7 mW, of which the memories draw 62.0 mW |
+| SLVT share | at most 32% of cells | 5.9% of 69,168, every register LVT |
+| cell list | nothing off the approved list, synthesis to fill | clean on all five netlists (`make signoff-own`) |
+| DRC, LVS, router | clean | 0 router violations, DRC and LVS pass |
+| equivalence | final netlist equal to the RTL | proved by sign-off and by our own run |
+| scan | full scan, 16 chains, none crossing clocks | 15 chains on `clk` of 1,126 to 1,127 flops, 1 on `reg_clk` of 81, shift simulation passes |
+| coverage | 90% lines and branches | 99.85% lines, 99.59% branches |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 |
 
 ## Status
 
-Closed: the specification, the reference model and its vectors, the RTL of every unit, the self-checking testbench (nine runs, all passing), the restricted cell list and its checks, constraints for both modes, and the flow through detailed placement with scan stitched.
+The whole sign-off run r06 gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable). Our own checks (`make signoff-own`: cell list on every netlist, SLVT share, floorplan and scan targets, scan shift simulation, equivalence of the final netlist, four-state reset run, throughput at 2 and 8 lanes) all pass on the same layout.
 
-Open:
-- The layout after placement (clock tree, routing, fill, GDS) and a whole sign-off run. The design is not signed off.
-- Mutants: 23 of 30 caught over all modules, below the 85% bar. Each survivor needs a better test.
-- The placed count is about 17% above the planned 50,000 instances at the smallest lane count, mostly from the transpose and reordering buffers of the 8x8 transforms.
+Open or weak:
+- The placed count is 69,168, about 40% above the planned 50,000, at the smallest lane count. Most of it is the transpose and reordering buffers of the 8x8 transforms, the hold buffers at the memory inputs and the 1,168 buffers of the scan enable tree.
+- Four mutants survive that change nothing seen at the ports: `rb_rdata` while `rb_ack` is low, a clock gate's test enable (power only), a context that is reloaded before it is used, and a half that the input stage already holds.
+- Hold at FF has only +4.9 ps (+12.2 ps at TT, +20.7 ps at SS)SHORT of slack.
+- The memories' figures (power, IR drop, timing through them) rest on the kit's fake memory views.
 
 ## Use
 
@@ -39,11 +44,13 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs the model's tests, the sign-off command's lock, design, bench and mutant checks, the failing demonstrations of our own checks, synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks, the equivalence proof and scan shift simulation of the placed netlist, and the early sign-off on the placed DEF. `make signoff` rebuilds everything and runs the whole sign-off.
+It runs the model's tests; the sign-off command's lock, design, bench, mutant and coverage checks; the failing demonstrations of our own checks; synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks; the equivalence proof and scan shift simulation of the placed netlist; and the early sign-off on the placed DEF. It takes about 20 minutes.
 
-Required tools: the `signoff` command, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools listed in `tools/README.rst` with their versions. The flow reads the ASAP7 platform of OpenROAD-flow-scripts in place. `build/` holds every generated file and can be a link to another disk.
+`make signoff` rebuilds everything to GDS, writes the hand-off views (LEF, Liberty at three corners, SPEF, netlist, SDC) and runs the whole sign-off and our own checks (about 50 minutes on 8 threads).
 
-## Layout of the repository
+Required tools: the `signoff` command, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` lists with their versions. The flow reads the ASAP7 platform of OpenROAD-flow-scripts in place. `build/` holds every generated file and can be a link to another disk.
+
+## Repository
 
 | folder | contents |
 |---|---|
@@ -53,7 +60,7 @@ Required tools: the `signoff` command, which is the project's sign-off, and the 
 | `model/` | bit-exact reference model and the vector generator |
 | `tests/cases/` | generated bench vectors and the bad inputs of our own checks |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | restricted library, floorplan, power grid, scan, placement and layout scripts, own checks |
+| `flow/` | restricted library, floorplan, power grid, scan, placement, clock tree, routing and views, own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `runs/` | table of runs and records |
+| `runs/` | table of runs, records, recorded sign-off figures |
 | `tools/` | everything specific to the tools: synthesis script, command lines, tool README |
