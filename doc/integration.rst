@@ -6,32 +6,32 @@ Hvar-TSD is delivered as one hardened partition. The chip holds four copies, one
 Views
 -----
 
-``make`` builds the hand-off views under ``build/``:
+``make gds views`` builds the hand-off views under ``build/layout/``:
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - use
-   * - GDS
+   * - ``6_final.gds``
      - layout, with the fake memories left as empty cells to be replaced by the real macros
-   * - LEF
-     - abstract of the partition, pins on M4 to M7, obstructions up to M7, supply pins on M9
-   * - Liberty (slow, typical, fast)
-     - timing model of the ports, each corner written in a session of its own
-   * - netlist
+   * - ``views/tsd.lef``
+     - abstract of the partition, signal pins on M4 and M5, supply pins on M9
+   * - ``views/tsd_slow.lib``, ``tsd_typical.lib``, ``tsd_fast.lib``
+     - timing models of the ports, each corner written in a session of its own from an SDC without driving cells
+   * - ``6_final.v``
      - final gate netlist with scan
-   * - SPEF
+   * - ``views/tsd_*.spef``
      - extracted parasitics at each corner
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+   * - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - the partition's constraints by mode
 
 Timing views rest on the memories' typical-only models, so every figure that goes through a memory is an estimate.
 
 Clocks and resets
 -----------------
 
-- ``clk`` is the 1.06 GHz core clock (943 ps). Port budgets count from the mean arrival of ``clk`` at the port registers. The partition's insertion delay is reported with each release, and the top must balance its own registers to it.
+- ``clk`` is the 1.06 GHz core clock (943 ps). Port budgets count from the mean arrival of ``clk`` at the port registers. The partition's insertion delay is 306 ps at the slow corner in the signed-off layout (run r06), and the top must balance its own registers to it.
 - ``reg_clk`` is the 250 MHz register clock, asynchronous to ``clk``. Only the register front end runs on it.
 - ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each is synchronized inside, so the top needs no synchronizer. A reset must be held for at least 4 cycles of its clock.
 - In scan shift both clocks run at 200 MHz, and ``scan_en`` and ``test_mode`` are 1. ``test_mode`` is 0 in operation.
