@@ -52,7 +52,7 @@ The layout that ``make gds views ir`` builds at commit b079606 (the r05 grid and
      - 0 (36,941)
      - 0 (56,121)
 
-Setup slack fell by 18 ps, because the M5 straps now take twice the M5 tracks and some long wires moved up. The worst hold slack, +4.9 ps at FF, is on a path into a memory input.
+Setup slack fell by 18 ps, because the M5 straps now take twice the M5 tracks and some long wires moved up. The worst hold slack, +4.9 ps at FF in both modes, is a scan path from one flop's QN to the next flop's SI in the front end.
 
 Our own checks on the same layout (``make signoff-own``) all passed: the cell list on the synthesis netlist and the placed, clock-tree, routed and filled DEFs (51,211 to 154,059 instances), the SLVT share (5.9% of 69,168 cells, every register LVT), the floorplan and scan targets (core 204.444 x 136.080 um at 53.07%, 16 chains of 81 to 1,127 flops), the scan shift simulation on the final netlist, the equivalence proof of the final netlist, the four-state reset run (244 edges, none unknown) and the throughput at 2 and 8 lanes (303 and 274 cycles a macroblock).
 
