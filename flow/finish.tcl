@@ -1,20 +1,5 @@
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-set libraries [dict create]
-foreach {corner list} [list slow $::env(LIB_LIST) fast $::env(FAST_LIB_LIST)] {
-  set file [open $list]
-  set files [read $file]
-  close $file
-  foreach lib $files {
-    read_liberty $lib
-  }
-  dict set libraries $corner [concat $files $::env(MACRO_LIB_FILES)]
-}
-foreach lib $::env(MACRO_LIB_FILES) {
-  read_liberty $lib
-}
+source flow/session.tcl
+set libraries [read_design_libraries]
 read_db $::env(RESULTS_DIR)/5_route.odb
 
 # FILL
@@ -64,13 +49,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
 read_spef -name routed $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FILE)
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-foreach mode {func shift} {
-  foreach corner {slow fast} {
-    define_scene ${corner}_$mode -mode $mode -liberty [dict get $libraries $corner] -spef routed
-  }
-}
+define_mode_scenes $libraries -spef routed
 foreach scene {slow_func fast_func slow_shift fast_shift} {
   puts [format "final %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f (ps)" $scene \
     [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \

@@ -1,52 +1,16 @@
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-set libraries [dict create]
-foreach {corner list} [list slow $::env(LIB_LIST) fast $::env(FAST_LIB_LIST)] {
-  set file [open $list]
-  set files [read $file]
-  close $file
-  foreach lib $files {
-    read_liberty $lib
-  }
-  dict set libraries $corner [concat $files $::env(MACRO_LIB_FILES)]
-}
-foreach lib $::env(MACRO_LIB_FILES) {
-  read_liberty $lib
-}
+source flow/session.tcl
+set libraries [read_design_libraries]
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 
 # MODES AND CORNERS
-# Both modes are loaded side by side, because the functional constraints cut
-# the scan ports that shift mode times, and one file read over the other would
-# keep that cut.
-read_sdc -mode func $::env(SDC_FILE)
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-foreach mode {func shift} {
-  foreach corner {slow fast} {
-    define_scene ${corner}_$mode -mode $mode -liberty [dict get $libraries $corner]
-  }
-}
+define_mode_scenes $libraries
 
 # PARASITICS AND CELLS
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-set patterns $::env(DONT_USE_CELLS)
-if {[file exists $::env(DONT_USE_FILE)]} {
-  set file [open $::env(DONT_USE_FILE)]
-  lappend patterns {*}[read $file]
-  close $file
-}
-set dont_use {}
-foreach pattern $patterns {
-  if {[llength [get_lib_cells -quiet $pattern]]} {
-    lappend dont_use $pattern
-  }
-}
-set_dont_use $dont_use
+apply_cell_list
 
 # GLOBAL ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
