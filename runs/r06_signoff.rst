@@ -57,3 +57,5 @@ Setup slack fell by 18 ps, because the M5 straps now take twice the M5 tracks an
 Our own checks on the same layout (``make signoff-own``) all passed: the cell list on the synthesis netlist and the placed, clock-tree, routed and filled DEFs (51,211 to 154,059 instances), the SLVT share (5.9% of 69,168 cells, every register LVT), the floorplan and scan targets (core 204.444 x 136.080 um at 53.07%, 16 chains of 81 to 1,127 flops), the scan shift simulation on the final netlist, the equivalence proof of the final netlist, the four-state reset run (244 edges, none unknown) and the throughput at 2 and 8 lanes (303 and 274 cycles a macroblock).
 
 Not run on this layout: the timing views were written but not read back at a top level, and the drc deck ran on 63 of the die's 315 windows, as the sign-off command chooses for a die of this size.
+
+After the run, the clock-tree, route and finish stages were refactored to share their setup (commit 000d739). Rebuilt from the placed database, the clock-tree, routed and final DEFs and the final netlist were byte for byte those of this run, so its figures stand for the later commits.

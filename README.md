@@ -8,7 +8,7 @@ The routed layout of run r06: the scale memories north and south of the forward 
 
 ## Targets
 
-Figures from the whole sign-off run r06 (`runs/r06_signoff.rst`), made on the layout that `make` builds at commit b079606, unless stated. Timing is at SS 0.63 V 100 C with 5% OCV and the specification's uncertainties, hold also at FF. Every figure that goes through a memory rests on its typical-only model and is an estimate.
+Figures from the whole sign-off run r06 (`runs/r06_signoff.rst`), made on the layout that `make` builds at commit b079606, unless stated. Later commits rebuild that layout byte for byte. Timing is at SS 0.63 V 100 C with 5% OCV and the specification's uncertainties, hold also at FF. Every figure that goes through a memory rests on its typical-only model and is an estimate.
 
 | target | limit | measured |
 |---|---|---|
