@@ -270,7 +270,9 @@ A macroblock is 32 beats in raster order. Beat ``k`` carries row ``k >> 1`` and 
      - tag
      - returned in the decision beat
 
-A beat with ``mb_first`` set always starts a new macroblock. If it arrives while a macroblock is incomplete, the incomplete one is dropped and produces no output. After a core reset the input stage accepts and drops beats until one has ``mb_first`` set. ``mb_ready`` is low while the core is in reset, while the enable bit is clear, and while both input buffer halves are in use.
+A beat with ``mb_first`` set always starts a new macroblock. If it arrives while a macroblock is incomplete, the incomplete one is dropped and produces no output. After a core reset the input stage accepts and drops beats until one has ``mb_first`` set. ``mb_ready`` is low while the core is in reset and while both input buffer halves are in use.
+
+New macroblocks are taken only while the enable bit is set and no SCALE_COMMIT waits for the bank that SCALE_BANK selects (see Meeting requests). Once a first beat has been accepted, the unit accepts the rest of that macroblock whatever the enable bit does, so a macroblock that has started always completes its input and releases its scale bank. While new macroblocks are stopped, ``mb_ready`` is high only while the macroblock that started last still needs beats. It can fall for a cycle before the last beat, because ``mb_ready`` comes from a flop and counts a beat that may be on its way. No beat after the 32nd is accepted until new macroblocks are taken again. A beat with ``mb_first`` accepted in that window restarts the macroblock as above.
 
 Source budget. With every output ready, the unit needs macroblock n+2 complete by about 130 cycles after it finished estimating macroblock n to keep the rate of one macroblock per 320 cycles. A slower source or a stalled output only slows the pipeline. Nothing is lost.
 
@@ -333,7 +335,7 @@ The entropy coder returns context states one snapshot word a beat.
 
 The 4x4 set has 11 words (index 0 to 10) and the 8x8 set 9 words (0 to 8). The context held in each state is listed in the specification (section Context sets). A word with a larger index is accepted and dropped.
 
-Each set has two banks in its snapshot memory. The committed bank is the one that macroblocks load. A word is written into the other bank. A write of the last word of a set (index 10 or 8) commits that bank and adds one to the set's 8-bit generation. A return should therefore send the whole set in any order that ends with the last word. A return that leaves words out keeps in them what that bank held two commits earlier.
+Each set has two banks in its snapshot memory. The committed bank is the one that macroblocks load. A word is written into the other bank. A write of the last word of a set (index 10 or 8) commits that bank and adds one to the set's 8-bit generation, but only if every word of the set has been written since the previous write of the last word (or since the register reset). A return must therefore send the whole set in any order that ends with the last word. A set that is not complete when its last word arrives is discarded: the committed bank and the generation stay as they were, and the next return starts afresh. Macroblocks therefore always load the last complete set, and a return cut by a core reset is either complete or discarded.
 
 ``ctx_ready`` comes from a flop. It is low while the core is in reset and while the two-entry input buffer is full. Words wait in that buffer while an estimator loads a snapshot.
 
@@ -359,7 +361,7 @@ An access takes about 5 register clock cycles from request to acknowledge with n
    * - 0x000
      - CONTROL
      - read/write
-     - bit 0 enable. Macroblocks are accepted only while it is set.
+     - bit 0 enable. New macroblocks are accepted only while it is set. A macroblock that has started is always accepted to its end.
    * - 0x004
      - STATUS
      - read
@@ -420,7 +422,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - the commit waits for a cycle in which the lanes do not read.
    * - scale bank
      - SCALE_COMMIT to a bank that a macroblock in flight holds
-     - the commit waits, with ``rb_ack`` low, until no macroblock holds that bank. A macroblock holds the bank that SCALE_BANK gave when its first beat was accepted, until its front end has finished.
+     - the commit waits, with ``rb_ack`` low, until no macroblock holds that bank. A macroblock holds the bank that SCALE_BANK gave when its first beat was accepted, until its front end has finished. While a commit waits for the bank that SCALE_BANK selects, no new macroblock is taken, so the wait ends once the macroblocks in flight have passed their front end. Macroblocks are then taken again. A commit to the other bank waits in the same way without stopping new macroblocks, since none can take that bank.
    * - SCALE_BANK
      - a write while macroblocks are in flight
      - those keep their bank. The next first beat takes the new one.
@@ -429,7 +431,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - CONTROL, SCALE_BANK, staging, STATUS and ID accesses complete. SCALE_COMMIT and SNAPn writes wait until the core reset has ended and then complete. The read data of a read that completes is never cut short by a core reset.
    * - context return
      - core reset during a return
-     - words still in the input buffer are lost. Words already written stay written.
+     - words still in the input buffer are lost. Words already written stay written, so a return that lost a word is discarded at its last word.
 
 Resets
 ------
@@ -447,16 +449,16 @@ Each reset pin is synchronized into its clock by two flops. ``reg_rst_n`` is als
      - kept, and finished
    * - ``mb_ready``, ``ctx_ready``
      - low during the reset
-     - ``mb_ready`` low while enable is clear
+     - the macroblock being received is taken to its end. No new macroblock until enable is set again.
    * - input framing
      - waits for a beat with ``mb_first``
      - kept
    * - CONTROL, SCALE_BANK, staging registers
      - kept
      - cleared (staging data is kept)
-   * - snapshot committed banks and generations
+   * - snapshot committed banks, generations and words written toward the next commit
      - kept
-     - bank 0 committed, generations 0
+     - bank 0 committed, generations 0, no words written
    * - memory contents
      - kept
      - kept

@@ -388,7 +388,9 @@ Signals between units are in the ``clk`` domain and active high. A start is a on
      - 8
      - generation of the snapshot used, valid at done
 
-``tsd_ctx_port`` holds the ``ctx_`` port flops and the two-entry return buffer, owns both snapshot memories, and serves loads, returns and register writes in that order of priority. Its bank pointers and generations are reset by the register reset synchronized into ``clk``. Toward ``tsd_regs`` it has ``snap_req``, ``snap_set``, ``snap_word`` (6), ``snap_data`` (28) and ``snap_ack`` (a pulse when written), and it gives ``gen4`` and ``gen8`` for STATUS.
+``tsd_ctx_port`` holds the ``ctx_`` port flops and the two-entry return buffer, owns both snapshot memories, and serves loads, returns and register writes in that order of priority. Each set also keeps a mask of the words written into the uncommitted bank since the last write of its last word. The last word commits only with a full mask, and clears the mask in either case. Bank pointers, generations and masks are reset by the register reset synchronized into ``clk``, so a core reset keeps them. Toward ``tsd_regs`` it has ``snap_req``, ``snap_set``, ``snap_word`` (6), ``snap_data`` (28) and ``snap_ack`` (a pulse when written), and it gives ``gen4`` and ``gen8`` for STATUS.
+
+The top counts the beats of the macroblock that started last as they are accepted at the port. ``mb_ready`` opens for new macroblocks only while the enable bit is set and ``tsd_regs`` does not hold a SCALE_COMMIT for the bank that SCALE_BANK selects (``stop_new``). Otherwise it opens only while that count, plus one for a beat that may be on its way, is below 32. A started macroblock therefore completes its input and releases its scale bank, and a waiting commit cannot be held off for good by new macroblocks.
 
 Clocks and resets
 -----------------
@@ -415,7 +417,7 @@ There are three synchronized resets, each made by ``tsd_reset_sync`` (two flops,
    * - configuration
      - ``reg_rst_n``
      - ``clk``
-     - the core half of the handshake, CONTROL, SCALE_BANK, staging control, snapshot banks and generations
+     - the core half of the handshake, CONTROL, SCALE_BANK, staging control, snapshot banks, generations and write masks
 
 In test mode each synchronized reset is replaced by its pin, so that resets are controlled from the pins.
 
