@@ -300,6 +300,9 @@ module tsd_tb;
   int enable_off_cycles = 0;
   int scale_bank_now = 0;
 
+  // input framing at the port
+  int port_beats = 32;           // beats taken of the macroblock that started last, 32 once whole or dropped
+
   // snapshot tracking
   int gen_set [2][256];          // snapshot set held by each generation, -1 unknown
   int bank_set [2][2];           // snapshot set in each bank
@@ -307,6 +310,8 @@ module tsd_tb;
   int generation [2];
   int last_generation [2];
   bit generation_order_check = 1'b1;
+  int paired_old8 [256];         // 8x8 generation left in place when a paired return committed this 4x4 one
+  int mixed_macroblocks = 0;     // loaded between the two commits of a paired return
 
   // scale tables
   logic [255:0] table_word [2][64];    // [0] forward, [1] inverse, as last committed
@@ -336,6 +341,7 @@ module tsd_tb;
   int          serial_mb [MAX_SERIAL];
   int          serial_set4 [MAX_SERIAL];
   int          serial_set8 [MAX_SERIAL];
+  int          serial_gen4 [MAX_SERIAL];
   bit          serial_rec_done [MAX_SERIAL];
   bit          serial_rec_checked [MAX_SERIAL];
   logic [63:0] serial_rec [MAX_SERIAL][32];
@@ -624,6 +630,8 @@ module tsd_tb;
       bank_set[size][1] = -1;
       last_generation[size] = 0;
     end
+    for (int g = 0; g < 256; g++)
+      paired_old8[g] = -1;
   endfunction
 
   function automatic void snapshot_register_reset();
@@ -634,14 +642,15 @@ module tsd_tb;
     end
   endfunction
 
-  // A partial write keeps a known set only when the bank already held it.
+  // The last word of a set that was not whole is dropped, and the words that
+  // were written leave the uncommitted bank mixed unless it held that set.
   function automatic void snapshot_commit(input int size, input int set, input bit whole);
     int bank;
     bank = 1 - committed_bank[size];
-    if (!whole && bank_set[size][bank] != set)
-      bank_set[size][bank] = -1;
-    else
-      bank_set[size][bank] = set;
+    if (bank_set[size][bank] != set)
+      bank_set[size][bank] = whole ? set : -1;
+    if (!whole)
+      return;
     committed_bank[size] = bank;
     generation[size] = (generation[size] + 1) % 256;
     gen_set[size][generation[size]] = bank_set[size][bank];
@@ -658,17 +667,18 @@ module tsd_tb;
     end
   endfunction
 
-  task automatic snapshot_write_registers(input int size, input int set);
+  task automatic snapshot_write_registers(input int size, input int set, input int missing = -1);
     int words;
     int order [$];
     words = size != 0 ? 9 : 11;
     for (int w = 0; w < words - 1; w++)
-      order.push_back(w);
+      if (w != missing)
+        order.push_back(w);
     shuffle(order);
     order.push_back(words - 1);
     foreach (order[i])
       reg_write((size != 0 ? ADDR_SNAP8 : ADDR_SNAP4) + 12'(4 * order[i]), {4'h0, snap_word(size, set, order[i])}, 1000);
-    snapshot_commit(size, set, 1'b1);
+    snapshot_commit(size, set, missing < 0);
   endtask
 
   function automatic bit id_matches(input logic [31:0] data);
@@ -695,6 +705,28 @@ module tsd_tb;
 
   task automatic status_expect_generations(input string when);
     reg_expect(ADDR_STATUS, 32'h00ff_ff00, {8'h0, 8'(generation[1]), 8'(generation[0]), 8'h0}, {"STATUS generations ", when});
+  endtask
+
+  // After a commit that should not have happened the bench takes the unit's
+  // generation, so that the fault is reported once and later macroblocks are
+  // still checked where the bank's content is known.
+  task automatic status_follow_generations(input string when);
+    logic [31:0] data;
+    reg_read(ADDR_STATUS, data);
+    for (int size = 0; size < 2; size++) begin
+      int read;
+      read = int'(data[8 + 8 * size +: 8]);
+      if (read != generation[size]) begin
+        fail($sformatf("STATUS %s generation %s read %0d, expected %0d", size != 0 ? "8x8" : "4x4", when, read, generation[size]));
+        if (read == (generation[size] + 1) % 256) begin
+          committed_bank[size] = 1 - committed_bank[size];
+          gen_set[size][read] = bank_set[size][committed_bank[size]];
+        end else begin
+          gen_set[size][read] = -1;
+        end
+        generation[size] = read;
+      end
+    end
   endtask
 
   // SCALE TABLES
@@ -891,6 +923,7 @@ module tsd_tb;
     serial_mb[serial_total] = m;
     serial_set4[serial_total] = -1;
     serial_set8[serial_total] = -1;
+    serial_gen4[serial_total] = -1;
     serial_rec_done[serial_total] = 1'b0;
     serial_rec_checked[serial_total] = 1'b0;
     serial_total++;
@@ -929,26 +962,31 @@ module tsd_tb;
 
     set4 = gen_set[0][data[31:24]];
     set8 = gen_set[1][data[39:32]];
-    if (set4 < 0 || set4 >= set_count || set8 < 0 || set8 >= set_count) begin
-      fail($sformatf("mb %0d reports snapshot generations %0d/%0d, which hold no set the bench committed",
-                     m, data[31:24], data[39:32]));
-      set4 = 0;
-      set8 = 0;
-    end
     if (generation_order_check && (int'(data[31:24]) < last_generation[0] || int'(data[39:32]) < last_generation[1]))
       fail($sformatf("mb %0d used generations %0d/%0d after an earlier macroblock used %0d/%0d",
                      m, data[31:24], data[39:32], last_generation[0], last_generation[1]));
     last_generation[0] = int'(data[31:24]);
     last_generation[1] = int'(data[39:32]);
-    serial_set4[s] = set4;
-    serial_set8[s] = set8;
+    serial_gen4[s] = int'(data[31:24]);
+    if (paired_old8[data[31:24]] >= 0 && paired_old8[data[31:24]] == int'(data[39:32]))
+      mixed_macroblocks++;
 
-    lev_base = LEV_RECORD * record_index(m, set4, set8);
-    expected = lev_vec[lev_base + 1];
-    expected[39:24] = data[39:24];
-    lev_compare = data == expected;
-    if (!lev_compare)
-      fail($sformatf("mb %0d decision beat: expected %s, got %s", m, decision_text(expected), decision_text(data)));
+    // A generation with no known set has nothing to compare against, so the
+    // macroblock is reported once and its beats are only counted.
+    if (set4 < 0 || set4 >= set_count || set8 < 0 || set8 >= set_count) begin
+      fail($sformatf("mb %0d reports snapshot generations %0d/%0d, which hold no set the bench committed",
+                     m, data[31:24], data[39:32]));
+      lev_compare = 1'b0;
+    end else begin
+      serial_set4[s] = set4;
+      serial_set8[s] = set8;
+      lev_base = LEV_RECORD * record_index(m, set4, set8);
+      expected = lev_vec[lev_base + 1];
+      expected[39:24] = data[39:24];
+      lev_compare = data == expected;
+      if (!lev_compare)
+        fail($sformatf("mb %0d decision beat: expected %s, got %s", m, decision_text(expected), decision_text(data)));
+    end
 
     lev_serial = s;
     lev_beats = 1;
@@ -1123,8 +1161,12 @@ module tsd_tb;
       if (ctx_ready)
         fail("ctx_ready high while rst_n is asserted");
     end
-    if (enable_off_cycles > 8 && mb_ready)
-      fail("mb_ready high while the enable bit is clear");
+    if (enable_off_cycles > 8 && mb_ready && port_beats >= 32)
+      fail("mb_ready high while the enable bit is clear and no macroblock is open");
+    if (!rst_n)
+      port_beats = 32;
+    else if (mb_valid && mb_ready)
+      port_beats = mb_first ? 1 : port_beats < 32 ? port_beats + 1 : 32;
 
     if (core_high_cycles > 4) begin
       if (lev_prev_valid && !lev_prev_ready && (!lev_valid || lev_first != lev_prev_first || lev_data != lev_prev_data))
@@ -1176,7 +1218,8 @@ module tsd_tb;
 
   // The last two words go back to back from start_cycle on, so that a load in
   // progress leaves the last word waiting in the full buffer.
-  task automatic context_return(input int size, input int set, input longint start_cycle, input bit junk);
+  task automatic context_return(input int size, input int set, input longint start_cycle, input bit junk,
+                                input bit outcome_known = 1'b1);
     int words;
     int order [$];
     int stalled;
@@ -1208,7 +1251,8 @@ module tsd_tb;
       ctx_send({size[0], 6'(order[i]), snap_word(size, set, order[i])});
     end
     ctx_idle();
-    snapshot_commit(size, set, 1'b1);
+    if (outcome_known)
+      snapshot_commit(size, set, 1'b1);
     ctx_returns++;
 
     stalled = 0;
@@ -1218,6 +1262,88 @@ module tsd_tb;
         stalled = 1;
     end
     ctx_ends_in_load += stalled;
+    ctx_busy = 1'b0;
+  endtask
+
+  // Both sets of one snapshot go back to back from start_cycle on, 4x4 first,
+  // as an entropy coder sends them.
+  task automatic paired_return(input int set, input longint start_cycle);
+    while (ctx_busy)
+      @(negedge clk);
+    ctx_busy = 1'b1;
+    @(negedge clk);
+    ctx_idle();
+    while (cycle + 1 < start_cycle)
+      @(negedge clk);
+
+    for (int size = 0; size < 2; size++) begin
+      int words;
+      int order [$];
+      words = size != 0 ? 9 : 11;
+      for (int w = 0; w < words - 1; w++)
+        order.push_back(w);
+      shuffle(order);
+      order.push_back(words - 1);
+      foreach (order[i])
+        ctx_send({size[0], 6'(order[i]), snap_word(size, set, order[i])});
+      snapshot_commit(size, set, 1'b1);
+      if (size == 0)
+        paired_old8[generation[0]] = generation[1];
+    end
+    ctx_idle();
+    ctx_returns += 2;
+    ctx_busy = 1'b0;
+  endtask
+
+  // The core reset is asserted at the first stall after five words taken in a
+  // row. Such a stall comes from a load that began after the stream did, so
+  // the load still holds the buffered words when the reset acts.
+  task automatic return_cut_in_load(input int set, input longint start_cycle, output bit cut, output int first_after);
+    int order [$];
+    int streak;
+
+    while (ctx_busy)
+      @(negedge clk);
+    ctx_busy = 1'b1;
+    @(negedge clk);
+    ctx_idle();
+    while (cycle + 1 < start_cycle)
+      @(negedge clk);
+    for (int w = 0; w < 10; w++)
+      order.push_back(w);
+    shuffle(order);
+    order.push_back(10);
+
+    cut = 1'b0;
+    first_after = -1;
+    streak = 0;
+    foreach (order[i]) begin
+      ctx_valid = 1'b1;
+      ctx_data = {1'b0, 6'(order[i]), snap_word(0, set, order[i])};
+      forever begin
+        @(posedge clk);
+        if (ctx_ready)
+          break;
+        if (!cut && streak >= 5) begin
+          cut = 1'b1;
+          $display("ctx_ready low at cycle %0d after %0d words in a row, core reset asserted", cycle, streak);
+          #(clk_period_ns * 0.3);
+          rst_n = 1'b0;
+          core_reset_seq++;
+          first_after = serial_total;
+          repeat (6)
+            @(posedge clk);
+          core_reset_end();
+        end
+        streak = 0;
+      end
+      ctx_words_taken++;
+      streak++;
+      @(negedge clk);
+    end
+    ctx_idle();
+    snapshot_commit(0, set, !cut);
+    ctx_returns++;
     ctx_busy = 1'b0;
   endtask
 
@@ -1234,6 +1360,36 @@ module tsd_tb;
     while (jobs_started < jobs_queued)
       @(posedge clk);
   endtask
+
+  task automatic keep_queued(inout int m);
+    while (jobs_queued - jobs_done < 3) begin
+      queue_mb(m % mb_count);
+      m++;
+    end
+  endtask
+
+  // Waits for a decision beat and gives the cycle at which the next one is due.
+  task automatic next_decision(output longint due);
+    int seen;
+    longint period;
+    seen = decision_cycles.size();
+    while (decision_cycles.size() == seen)
+      @(posedge clk);
+    period = seen > 0 ? decision_cycles[seen] - decision_cycles[seen - 1] : 300;
+    if (period < 150 || period > 600)
+      period = 300;
+    due = decision_cycles[seen] + period;
+  endtask
+
+  function automatic int other_set(input int first, input int second);
+    for (int set = set_count - 1; set >= 0; set--)
+      if (set != first && set != second)
+        return set;
+    for (int set = set_count - 1; set >= 0; set--)
+      if (set != first)
+        return set;
+    return 0;
+  endfunction
 
   task automatic reset_both();
     rst_n = 1'b0;
@@ -1424,6 +1580,13 @@ module tsd_tb;
     reg_write(ADDR_SNAP8 + 12'h024, random32());
     status_expect_generations("after the snapshot load");
 
+    // a set with a word left out is dropped at its last word
+    snapshot_write_registers(0, 0, random_range(0, 9));
+    snapshot_write_registers(1, 0, random_range(0, 7));
+    status_follow_generations("after SNAPn writes that left a word out");
+    snapshot_load(1);
+    status_expect_generations("after a whole set that followed a dropped one");
+
     // nothing is taken with the enable bit clear
     preload_tables();
     lev_mode = READY_ALWAYS;
@@ -1495,6 +1658,93 @@ module tsd_tb;
       @(posedge clk);
   endtask
 
+  // A word of the selected bank is rewritten with the value it holds while
+  // sixteen macroblocks wait at full rate. The commit must end with some of
+  // them still queued, and none may be taken while it waits, apart from a
+  // margin for the crossings of request and acknowledge.
+  task automatic commit_to_selected_bank_in_traffic();
+    int ready [$];
+    int bank;
+    int first_job;
+    int margin;
+    int stopped_takes;
+    int started_at_ack;
+    longint presented;
+    longint acknowledged;
+    longint first_take;
+    longint takes [$];
+    longint deadline;
+
+    bank = scale_bank_now;
+    for (int m = 0; m < mb_count; m++)
+      if (mb_bank(m) == bank && tables_ready(mb_image(m), bank, mb_qp(m), agent_whole))
+        ready.push_back(m);
+    if (ready.size() == 0) begin
+      fail($sformatf("no macroblock of the case is ready on scale bank %0d", bank));
+      return;
+    end
+
+    source_gap_max = 0;
+    lev_mode = READY_ALWAYS;
+    rec_mode = READY_ALWAYS;
+    first_job = jobs_queued;
+    for (int i = 0; i < 16; i++)
+      queue_mb(ready[i % ready.size()]);
+    while (jobs_started < first_job + 2)
+      @(posedge clk);
+
+    commit_address = 32 * bank + mb_qp(ready[0]) % 6;
+    commit_value = table_word[0][commit_address];
+    commit_done = 1'b0;
+    fork
+      begin
+        table_write_word(0, commit_address, commit_value, COMMIT_TIMEOUT);
+        commit_done = 1'b1;
+      end
+    join_none
+    while (!(rb_req && rb_addr == ADDR_SCALE_COMMIT))
+      @(posedge clk);
+    presented = cycle;
+    acknowledged = 0;
+    started_at_ack = 0;
+    while (acknowledged == 0) begin
+      @(posedge clk);
+      if (mb_valid && mb_ready && mb_first)
+        takes.push_back(cycle);
+      if (rb_ack) begin
+        acknowledged = cycle;
+        started_at_ack = jobs_started;
+      end
+    end
+    $display("SCALE_COMMIT to word %0d of the selected bank %0d presented at cycle %0d, acknowledged at cycle %0d with %0d of %0d macroblocks started",
+             commit_address, bank, presented, acknowledged, started_at_ack, jobs_queued);
+
+    if (started_at_ack >= jobs_queued)
+      fail($sformatf("SCALE_COMMIT to word %0d of the selected bank %0d waited from cycle %0d until every queued macroblock had started",
+                     commit_address, bank, presented));
+    margin = int'(8.0 * reg_period_ns / clk_period_ns);
+    stopped_takes = 0;
+    first_take = 0;
+    foreach (takes[i])
+      if (takes[i] > presented + margin && takes[i] < acknowledged - margin) begin
+        if (stopped_takes == 0)
+          first_take = takes[i];
+        stopped_takes++;
+      end
+    if (stopped_takes > 0)
+      fail($sformatf("%0d macroblocks were taken while the SCALE_COMMIT to the selected bank waited, the first at cycle %0d",
+                     stopped_takes, first_take));
+
+    deadline = cycle + 2000;
+    while (jobs_started == started_at_ack && started_at_ack < jobs_queued && cycle < deadline)
+      @(posedge clk);
+    if (jobs_started == started_at_ack && started_at_ack < jobs_queued)
+      fail("no macroblock was taken in the 2000 cycles after the commit was acknowledged");
+    while (!commit_done)
+      @(posedge clk);
+    wait_drained();
+  endtask
+
   task automatic run_banks();
     int half;
     start_up(1'b0, 1'b1);
@@ -1510,6 +1760,7 @@ module tsd_tb;
     for (int m = half; m < mb_count; m++)
       queue_mb(m);
     wait_drained();
+    commit_to_selected_bank_in_traffic();
   endtask
 
   // Returns are timed from the spacing of the decision beats so that their
@@ -1543,6 +1794,69 @@ module tsd_tb;
     if (ctx_ends_in_load == 0)
       fail("no context return ended while a snapshot load held the buffer");
     status_expect_generations("after the context returns");
+
+    // paired return across a load
+    paired_returns_around_load();
+
+    // return cut by a core reset during a load
+    return_cut_by_core_reset();
+    status_expect_generations("after the cut return");
+  endtask
+
+  // Paired returns are swept across the loads until a macroblock loads
+  // between the 4x4 and the 8x8 commit and reports that pair of generations.
+  task automatic paired_returns_around_load();
+    int m;
+    int attempts;
+    longint due;
+
+    m = 0;
+    mixed_macroblocks = 0;
+    for (attempts = 0; attempts < 30 && mixed_macroblocks == 0; attempts++) begin
+      keep_queued(m);
+      next_decision(due);
+      paired_return(other_set(gen_set[0][generation[0]], gen_set[1][generation[1]]), due - 60 + 3 * attempts);
+    end
+    wait_drained();
+    $display("%0d paired returns, %0d macroblocks loaded between the 4x4 and the 8x8 commit", attempts, mixed_macroblocks);
+    if (mixed_macroblocks == 0)
+      fail("no macroblock loaded its snapshots between the 4x4 and the 8x8 commit of a paired return");
+  endtask
+
+  // The rest of the cut return follows the reset. The set must be dropped at
+  // its last word, so the macroblocks after the reset keep the last whole set.
+  task automatic return_cut_by_core_reset();
+    int m;
+    int attempts;
+    int kept_generation;
+    int first_after;
+    bit cut;
+    longint due;
+
+    m = 7;
+    cut = 1'b0;
+    for (attempts = 0; attempts < 30 && !cut; attempts++) begin
+      keep_queued(m);
+      next_decision(due);
+      kept_generation = generation[0];
+      return_cut_in_load(other_set(gen_set[0][kept_generation], bank_set[0][1 - committed_bank[0]]), due - 60 + 3 * attempts,
+                         cut, first_after);
+    end
+    $display("%0d 4x4 returns sent to cut one", attempts);
+    if (!cut) begin
+      fail("no 4x4 return met a snapshot load after five words in a row");
+      wait_drained();
+      return;
+    end
+
+    status_follow_generations("after a 4x4 return cut by a core reset during a load");
+    for (int i = 0; i < 4; i++)
+      queue_mb((m + i) % mb_count);
+    wait_drained();
+    for (int s = first_after; s < serial_total; s++)
+      if (serial_gen4[s] != kept_generation)
+        fail($sformatf("mb %0d after the cut return used 4x4 generation %0d, the last whole set has generation %0d",
+                       serial_mb[s], serial_gen4[s], kept_generation));
   endtask
 
   task automatic run_core_reset();
@@ -1552,6 +1866,7 @@ module tsd_tb;
     logic [11:0] address;
     logic [31:0] expected;
     bit snap_done;
+    bit whole;
     int words_before;
     int accesses_before;
 
@@ -1702,20 +2017,28 @@ module tsd_tb;
     while (!snap_done)
       @(posedge clk);
     snapshot_commit(0, 0, 1'b0);
-    status_expect_generations("after a snapshot write held by a core reset");
+    status_follow_generations("after a lone SNAP4 write of the last word held by a core reset");
 
-    // a context return cut by a core reset before its last two words, which
-    // follow the reset, so the commit is certain while words in the buffer
-    // may be lost
+    // A context return cut by a core reset before its last two words, which
+    // follow the reset. With no load under way a word may or may not have
+    // left the buffer when the reset acts, so the set is either whole or
+    // dropped, and STATUS tells which.
     words_before = ctx_words_taken;
     fork
-      context_return(1, 0, cycle + 300, 1'b0);
+      context_return(1, 0, cycle + 300, 1'b0, 1'b0);
     join_none
     while (ctx_words_taken < words_before + 5)
       @(posedge clk);
     core_reset_pulse(6);
     while (ctx_busy)
       @(posedge clk);
+    reg_read(ADDR_STATUS, data);
+    whole = int'(data[23:16]) != generation[1];
+    if (whole && int'(data[23:16]) != (generation[1] + 1) % 256)
+      fail($sformatf("STATUS 8x8 generation read %0d after a context return cut by a core reset, expected %0d or %0d",
+                     data[23:16], generation[1], (generation[1] + 1) % 256));
+    $display("8x8 return cut by a core reset committed %0b", whole);
+    snapshot_commit(1, 0, whole);
     status_expect_generations("after a context return cut by a core reset");
 
     // traffic after all of it
@@ -1750,6 +2073,79 @@ module tsd_tb;
     end
   endtask
 
+  // A register reset after beat 10 leaves the macroblock holding bank 0 with
+  // the enable bit clear. Its remaining beats and a reload of bank 0 must both
+  // complete before enable is set again. Where the commit hangs, a core reset
+  // ends the step.
+  task automatic commit_after_register_reset(input int from);
+    int cut;
+    int job;
+    longint deadline;
+
+    wait_drained();
+    cut = -1;
+    for (int i = 0; i < mb_count && cut < 0; i++)
+      if (mb_bank((from + i) % mb_count) == 0)
+        cut = (from + i) % mb_count;
+    if (cut < 0) begin
+      fail("the case has no macroblock on scale bank 0");
+      return;
+    end
+    if (scale_bank_now != 0)
+      scale_bank_write(0);
+    tables_prepare(mb_image(cut), 0, mb_qp(cut), agent_whole);
+    lev_mode = READY_ALWAYS;
+    rec_mode = READY_ALWAYS;
+    job = jobs_queued;
+    queue_mb(cut);
+    queue_mb(cut);
+    while (!(jobs_started > job && source_beat == 11))
+      @(posedge clk);
+    @(posedge reg_clk);
+    #(reg_period_ns * 0.4);
+    register_reset_begin();
+    repeat (5)
+      @(posedge reg_clk);
+    register_reset_end();
+
+    commit_address = mb_qp(cut) % 6;
+    commit_value = table_word[0][commit_address];
+    commit_done = 1'b0;
+    fork
+      begin
+        table_write_word(0, commit_address, commit_value, COMMIT_TIMEOUT);
+        commit_done = 1'b1;
+      end
+    join_none
+    deadline = cycle + 4000;
+    while (!(commit_done && jobs_done > job) && cycle < deadline)
+      @(posedge clk);
+    $display("cycle %0d, enable bit clear since the register reset: mb %0d took %0d of 32 beats, SCALE_COMMIT to word %0d acknowledged %0b",
+             cycle, cut, jobs_done > job ? 32 : source_beat, commit_address, commit_done);
+    if (jobs_done <= job)
+      fail($sformatf("mb %0d took %0d of its 32 beats in the 4000 cycles after a register reset cleared the enable bit", cut, source_beat));
+    if (!commit_done)
+      fail($sformatf("SCALE_COMMIT to word %0d of bank 0, which mb %0d holds, was not acknowledged in the 4000 cycles after a register reset",
+                     commit_address, cut));
+    repeat (300)
+      @(posedge clk);
+    if (jobs_started > job + 1)
+      fail("the macroblock after the register reset took its first beat with the enable bit clear");
+
+    if (!commit_done) begin
+      core_reset_pulse(6);
+      deadline = cycle + 4000;
+      while (!commit_done && cycle < deadline)
+        @(posedge clk);
+      if (!commit_done) begin
+        fail("the SCALE_COMMIT was still waiting 4000 cycles after a core reset");
+        finish_bench();
+      end
+    end
+    register_reset_readback(-1, 0, 0);
+    wait_drained();
+  endtask
+
   task automatic run_register_reset();
     int m;
     int target;
@@ -1774,6 +2170,8 @@ module tsd_tb;
       @(posedge reg_clk);
     register_reset_end();
     register_reset_readback(-1, 0, 0);
+
+    commit_after_register_reset(6);
 
     // mid-access at several phases, with macroblocks in flight
     m = 6;
