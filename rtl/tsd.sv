@@ -72,6 +72,7 @@ module tsd #(
 
   // UNIT SIGNALS
   logic         enable;
+  logic         stop_new;
   logic         scale_bank;
   logic [1:0]   bank_held;
   logic [1:0]   record_bank_held;
@@ -275,6 +276,44 @@ module tsd #(
 
   assign mb_accepted = mb_valid_in && mb_ready_last;
 
+  // PORT BEAT COUNT
+  // A macroblock whose first beat was accepted is taken to its end even when new macroblocks are
+  // stopped, so that it releases its scale bank. A beat that may be on its way counts as taken.
+  logic       take_new;
+  logic       port_open;
+  logic [4:0] port_count;
+  logic       port_open_next;
+  logic [4:0] port_count_next;
+  logic       port_needs_beat;
+
+  assign take_new = enable && !stop_new;
+
+  always_comb begin
+    port_open_next  = port_open;
+    port_count_next = port_count;
+    if (mb_accepted && mb_first_in) begin
+      port_open_next  = 1'b1;
+      port_count_next = 5'd1;
+    end else if (mb_accepted && port_open) begin
+      port_count_next = port_count + 5'd1;
+      if (port_count == 5'd31) begin
+        port_open_next = 1'b0;
+      end
+    end
+  end
+
+  assign port_needs_beat = port_open_next && (6'(port_count_next) + 6'(mb_ready) < 6'd32);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      port_open  <= 1'b0;
+      port_count <= '0;
+    end else begin
+      port_open  <= port_open_next;
+      port_count <= port_count_next;
+    end
+  end
+
   // MACROBLOCK SKID BUFFER
   // mb_ready is a flop, so up to two more beats can arrive after it falls. A beat goes straight to
   // the input stage when the buffer is empty.
@@ -294,7 +333,7 @@ module tsd #(
   assign skid_pop        = skid_count != 2'd0 && beat_ready;
   assign skid_push       = mb_accepted && (skid_count != 2'd0 || !beat_ready);
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
-  assign mb_ready_next   = enable && input_accepting
+  assign mb_ready_next   = (take_new || port_needs_beat) && input_accepting
                         && (skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !mb_ready));
 
   always_ff @(posedge clk) begin
@@ -765,6 +804,7 @@ module tsd #(
     .cfg_rst             (cfg_rst),
     .core_rst            (core_rst),
     .enable              (enable),
+    .stop_new            (stop_new),
     .scale_bank          (scale_bank),
     .idle                (idle),
     .gen4                (gen4),

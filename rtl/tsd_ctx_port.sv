@@ -60,6 +60,7 @@ module tsd_ctx_port (
   logic [1:0]  register_write;
   logic [1:0]  write_last;
   logic [1:0]  committed_bank;
+  logic [10:0] written [2];
   logic [7:0]  generation [2];
   logic [27:0] ram_rdata [2];
   logic [1:0]  ram_en;
@@ -104,8 +105,9 @@ module tsd_ctx_port (
   assign return_index = return_data[33:28];
   assign return_in_set = (return_index <= (return_set ? LAST_WORD8 : LAST_WORD4));
 
-  // A word for a set that is loading waits. Words beyond the set are dropped.
-  assign return_go = return_valid && !(return_in_set && load_read[return_set]);
+  // A word for a set that is loading waits. Words beyond the set are dropped. Nothing is written in
+  // reset, so that every word in the buffer at a core reset is lost as a whole.
+  assign return_go = return_valid && !rst && !(return_in_set && load_read[return_set]);
   assign buffer_pop = return_go && (buffer_count != 2'd0);
   assign buffer_push = capture_taken && !(return_go && buffer_count == 2'd0);
   assign buffer_count_next = buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
@@ -162,6 +164,10 @@ module tsd_ctx_port (
 
   for (genvar s = 0; s < 2; s++) begin : g_set
     localparam logic [5:0] LAST_WORD = (s == 0) ? LAST_WORD4 : LAST_WORD8;
+    localparam logic [10:0] ALL_WORDS = (s == 0) ? 11'h7ff : 11'h1ff;
+
+    logic        set_write;
+    logic [10:0] word_bit;
 
     assign load_read[s] = load_req[s] && !load_served[s] && !rst;
     assign return_write[s] = return_go && return_in_set && (return_set == 1'(s));
@@ -211,11 +217,26 @@ module tsd_ctx_port (
     end
 
     // COMMIT
+    // The last word commits the bank only when every word of the set was written since the last
+    // word came before. A set that lost words, as in a core reset during a return, is discarded.
+    assign set_write = return_write[s] || register_write[s];
+    assign word_bit = 11'd1 << (return_write[s] ? return_index[3:0] : snap_word[3:0]);
+
+    always_ff @(posedge clk) begin
+      if (cfg_rst) begin
+        written[s] <= '0;
+      end else if (set_write && write_last[s]) begin
+        written[s] <= '0;
+      end else if (set_write) begin
+        written[s] <= written[s] | word_bit;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (cfg_rst) begin
         committed_bank[s] <= 1'b0;
         generation[s] <= 8'd0;
-      end else if ((return_write[s] || register_write[s]) && write_last[s]) begin
+      end else if (set_write && write_last[s] && (written[s] | word_bit) == ALL_WORDS) begin
         committed_bank[s] <= !committed_bank[s];
         generation[s] <= generation[s] + 8'd1;
       end

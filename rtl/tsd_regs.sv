@@ -15,6 +15,7 @@ module tsd_regs #(
   input  logic         cfg_rst,
   input  logic         core_rst,
   output logic         enable,
+  output logic         stop_new,
   output logic         scale_bank,
   input  logic         idle,
   input  logic [7:0]   gen4,
@@ -186,7 +187,10 @@ module tsd_regs #(
     end
   end
 
+  // New macroblocks would take the selected bank and keep it held, so they are stopped while a commit
+  // to that bank waits.
   assign scale_write_request = commit_pending && !core_rst && !bank_held[commit_address[5]];
+  assign stop_new            = commit_pending && commit_address[5] == scale_bank;
   assign scale_write_inverse = commit_inverse;
   assign scale_write_address = commit_address;
 
