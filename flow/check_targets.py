@@ -239,6 +239,9 @@ def check_outline(design, masters, sites, settings):
     print(f"core {width:.3f} x {height:.3f} um, utilization {utilization:.2f}% (target {target:g}%)")
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         fail(f"starting utilization {utilization:.2f}%, target {target:g}%")
+    frozen = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
+    if abs(width - frozen[0]) > 0.001 or abs(height - frozen[1]) > 0.001:
+        fail(f"core {width:.3f} x {height:.3f} um, frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
     aspect = width / height
     if abs(aspect / 1.5 - 1) > ASPECT_TOLERANCE:
         fail(f"core aspect {aspect:.4f}, target 1.5 within 1%")
@@ -516,7 +519,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     args = parser.parse_args()
 
-    names = ["CORE_UTILIZATION", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"]
+    names = ["CORE_UTILIZATION", "CORE_WIDTH", "CORE_HEIGHT", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"]
     missing = [name for name in names if not os.environ.get(name)]
     if missing:
         sys.exit("check_targets: settings missing from the environment (run it through make): " + " ".join(missing))

@@ -23,8 +23,11 @@ export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* $(foreach flavour,R SL,$(foreach gro
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 
 # FLOORPLAN
+# Frozen outline, sized at RTL freeze for this utilization of the netlist after scan insertion
+# and an aspect of 3:2
 export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.6667
+export CORE_WIDTH = 204.444
+export CORE_HEIGHT = 136.080
 # 8 rows and 40 sites, so the core stays on the site grid
 export CORE_MARGIN = 2.16
 export PLACE_SITE = asap7sc7p5t

@@ -32,20 +32,11 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
-# The height is a whole number of 8-row steps (2.16 um, also 45 M4 tracks), so that a memory flush with
-# the north edge keeps its M4 pins on track.
-set height_step [expr {8 * $row_height}]
-set core_height [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $height_step) * $height_step}]
+# The outline was frozen with the RTL. Its size came from the cell area after scan insertion at a
+# utilization of 53%, with the height in whole 8-row steps (2.16 um, also 45 M4 tracks) so that a
+# memory flush with the north edge keeps its M4 pins on track.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

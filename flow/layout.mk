@@ -140,4 +140,5 @@ check-targets-bad:
 	status=$$?; cat $(LAYOUT_DIR)/check_targets_bad.log; \
 	test $$status -eq 1 \
 	  && grep -q "u_orig_ram orientation N," $(LAYOUT_DIR)/check_targets_bad.log \
-	  && grep -q "pin mb_valid is on the east edge" $(LAYOUT_DIR)/check_targets_bad.log
+	  && grep -q "pin mb_valid is on the east edge" $(LAYOUT_DIR)/check_targets_bad.log \
+	  && grep -q "frozen outline 204.444 x 136.080 um" $(LAYOUT_DIR)/check_targets_bad.log
