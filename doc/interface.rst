@@ -272,7 +272,7 @@ A macroblock is 32 beats in raster order. Beat ``k`` carries row ``k >> 1`` and 
 
 A beat with ``mb_first`` set always starts a new macroblock. If it arrives while a macroblock is incomplete, the incomplete one is dropped and produces no output. After a core reset the input stage accepts and drops beats until one has ``mb_first`` set. ``mb_ready`` is low while the core is in reset and while both input buffer halves are in use.
 
-New macroblocks are taken only while the enable bit is set and no SCALE_COMMIT waits for the bank that SCALE_BANK selects (see Meeting requests). Once a first beat has been accepted, the unit accepts the rest of that macroblock whatever the enable bit does, so a macroblock that has started always completes its input and releases its scale bank. While new macroblocks are stopped, ``mb_ready`` is high only while the macroblock that started last still needs beats. It can fall for a cycle before the last beat, because ``mb_ready`` comes from a flop and counts a beat that may be on its way. No beat after the 32nd is accepted until new macroblocks are taken again. A beat with ``mb_first`` accepted in that window restarts the macroblock as above.
+New macroblocks are taken only while the enable bit is set and no SCALE_COMMIT waits for the bank that SCALE_BANK selects (see Meeting requests). Once a first beat has been accepted, the unit accepts the rest of that macroblock whatever the enable bit does, so a macroblock that has started always completes its input and releases its scale bank. While new macroblocks are stopped, ``mb_ready`` is high only while the macroblock that started last still needs beats. It can fall for a cycle before the last beat, because ``mb_ready`` comes from a flop and counts a beat that may be on its way. No beat after the 32nd is accepted until new macroblocks are taken again. A beat with ``mb_first`` accepted in that window restarts the macroblock as above and takes the bank that SCALE_BANK selects at that moment, so a waiting commit waits until the source completes a macroblock. A core reset closes the macroblock, and after it a first beat is taken only once new macroblocks are taken again.
 
 Source budget. With every output ready, the unit needs macroblock n+2 complete by about 130 cycles after it finished estimating macroblock n to keep the rate of one macroblock per 320 cycles. A slower source or a stalled output only slows the pipeline. Nothing is lost.
 
@@ -337,7 +337,7 @@ The 4x4 set has 11 words (index 0 to 10) and the 8x8 set 9 words (0 to 8). The c
 
 Each set has two banks in its snapshot memory. The committed bank is the one that macroblocks load. A word is written into the other bank. A write of the last word of a set (index 10 or 8) commits that bank and adds one to the set's 8-bit generation, but only if every word of the set has been written since the previous write of the last word (or since the register reset). A return must therefore send the whole set in any order that ends with the last word. A set that is not complete when its last word arrives is discarded: the committed bank and the generation stay as they were, and the next return starts afresh. Macroblocks therefore always load the last complete set, and a return cut by a core reset is either complete or discarded.
 
-``ctx_ready`` comes from a flop. It is low while the core is in reset and while the two-entry input buffer is full. Words wait in that buffer while an estimator loads a snapshot.
+``ctx_ready`` comes from a flop, so it counts a word that may be on its way while it is high. It is low while the core is in reset, and it falls when the words in the two-entry input buffer and such a word would fill the buffer. Words wait in the buffer only while an estimator reads the snapshot of their set (11 cycles for the 4x4 set, 9 for the 8x8 set).
 
 Register port
 -------------
@@ -431,7 +431,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - CONTROL, SCALE_BANK, staging, STATUS and ID accesses complete. SCALE_COMMIT and SNAPn writes wait until the core reset has ended and then complete. The read data of a read that completes is never cut short by a core reset.
    * - context return
      - core reset during a return
-     - words still in the input buffer are lost. Words already written stay written, so a return that lost a word is discarded at its last word.
+     - words still in the input buffer when the reset reaches the unit, two or three edges after ``rst_n`` falls, are lost. Words already written stay written, so a return that lost a word is discarded at its last word. Without a load in progress, whether a word is still in the buffer at that edge depends on timing.
 
 Resets
 ------
