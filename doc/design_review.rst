@@ -82,3 +82,33 @@ The plan was reviewed before design work against the requirements alone, by work
      - none
      - No change.
      - floorplan script, which reads the LEF sizes
+
+Second review
+-------------
+
+A second reading of the plan after RTL freeze worked three more cases through it. Two held for the design as built and were fixed. The third was already answered by the specification. The directed checks named below failed on the RTL before the fix, except the one for S3, which passed on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - Under sustained traffic a SCALE_COMMIT to the bank that SCALE_BANK selects never ended, because every new macroblock took that bank before the one ahead of it released it. ``rb_ack`` stayed low, so software could not switch the bank or clear enable. In a second form, a register reset after beat 10 cleared enable, ``mb_ready`` fell, and the cut macroblock held its bank while software reloaded that bank before setting enable. Only a core reset ended either.
+     - serious
+     - A macroblock whose first beat was accepted always completes its input, whatever enable does. While a commit waits for the selected bank, no new macroblock is taken, so the wait ends once the macroblocks in flight have passed their front end.
+     - ``banks``: a commit to the selected bank in sustained traffic, acknowledged while queued macroblocks wait. ``register_reset``: a register reset after beat 10, then a commit to the held bank with enable clear.
+   * - S2
+     - A core reset during a context return lost the words in the input buffer. The return went on, and its last word committed a bank that mixed two returns, so later rates were wrong with no error. The committed bank and the generations were already kept by a core reset, as register-written state.
+     - serious
+     - A set commits only if every word has been written since the last write of its last word. Otherwise it is discarded, and macroblocks keep loading the last complete set. No return word is written while the core is in reset.
+     - ``contexts``: a 4x4 return cut by a core reset during a load. ``registers`` and ``core_reset``: SNAPn writes that leave a word out.
+   * - S3
+     - A return writes the 4x4 set and then the 8x8 set, so a macroblock that loads between the two commits uses contexts from two returns. The plan named one generation in the decision beat, so the result could not be predicted.
+     - minor
+     - No change. The decision beat carries the generation of each set, and the bench checks every macroblock against both. The two sets hold disjoint contexts, so each estimator uses the newest complete state of its own contexts.
+     - ``contexts``: paired returns swept across the loads, with at least one macroblock whose generations come from different returns
