@@ -70,9 +70,11 @@ Software sequence
 
 1. Release both resets.
 2. Load the scale tables of both banks. For each word, write the eight staging slots of the table and then SCALE_COMMIT.
-3. Load both snapshot sets through SNAP4 and SNAP8, ending each set with its last word.
+3. Load both snapshot sets through SNAP4 and SNAP8, writing every word of a set and ending with its last word. A set with a word left out is not committed.
 4. Write SCALE_BANK, then set the enable bit in CONTROL.
-5. To change tables in traffic, load the bank that is not active and then write SCALE_BANK. A commit to a bank in use waits with ``rb_ack`` low until no macroblock holds it.
+5. To change tables in traffic, load the bank that is not active and then write SCALE_BANK. A commit to a bank in use waits with ``rb_ack`` low until no macroblock holds it. A commit to the active bank also stops new macroblocks until it is written, so the source stalls while the macroblocks in flight pass their front end (about 550 cycles from request to acknowledge in the bench run ``banks``).
+
+After a register reset alone, enable is clear and SCALE_BANK is 0, and the macroblock being received is still taken to its end. Reload what the sequence above loads, then set enable.
 
 Power
 -----
