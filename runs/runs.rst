@@ -76,3 +76,13 @@ One row a run that decided something. Timing is at the slow corner in mode ``fun
      - 0 (router)
      - 0 router, 0 deck
      - die 29,311, cells 11,712
+   * - r07 review cases
+     - 7108045
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - 71,461 (51,507 synthesis)
+     - +22.6 (SS)
+     - 0
+     - +7.3 (FF)
+     - 0 (router)
+     - 0 router, 0 deck
+     - die 29,311, cells 11,896
