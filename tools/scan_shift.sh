@@ -9,7 +9,7 @@ PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 MACROS="fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28 fakeram7_64x256"
 
 netlist=""
-chains=build/layout/scan_chains.txt
+chains=""
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
@@ -26,6 +26,13 @@ if [ -z "$netlist" ]; then
       break
     fi
   done
+fi
+# Placement stitches the chains and the clock-tree stage orders them again.
+if [ -z "$chains" ]; then
+  chains=build/layout/scan_chains_cts.txt
+  if [[ $netlist == *3_place.* ]]; then
+    chains=build/layout/scan_chains.txt
+  fi
 fi
 if [ -z "$netlist" ] || [ ! -f "$netlist" ] || [ ! -f "$chains" ]; then
   echo "scan_shift: netlist '${netlist:-none}' or chain file '$chains' is missing" >&2
