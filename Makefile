@@ -110,7 +110,7 @@ signoff-own: build/layout/6_final.gds
 	python3 flow/slvt_share.py build/layout/6_final.def || failed="$$failed slvt"; \
 	python3 flow/check_targets.py --floorplan build/layout/2_floorplan.def \
 	  --placed build/layout/6_final.def || failed="$$failed targets"; \
-	tools/scan_shift.sh --netlist build/layout/6_final.v --chains build/layout/scan_chains.txt || failed="$$failed scan"; \
+	tools/scan_shift.sh --netlist build/layout/6_final.v --chains build/layout/scan_chains_cts.txt || failed="$$failed scan"; \
 	THREADS=$(THREADS) tools/equiv.sh --layout --netlist build/layout/6_final.v || failed="$$failed equivalence"; \
 	tools/fourstate.sh || failed="$$failed four-state"; \
 	tools/throughput.sh || failed="$$failed throughput"; \

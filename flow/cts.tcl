@@ -191,6 +191,9 @@ dict for {name items} $memories {
 global_connect
 detailed_placement
 
+# SCAN ORDER
+source flow/scan_order.tcl
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_design

@@ -11,7 +11,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(LIBRARY_INPUTS) flow/config.mk \
   flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl $(PDN_TCL) flow/pins.tcl
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(SDC_FILE) $(LIBRARY_INPUTS) flow/config.mk \
   flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl
-CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) flow/config.mk flow/session.tcl flow/cts.tcl
+CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) flow/config.mk flow/session.tcl flow/cts.tcl flow/scan_order.tcl
 ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) flow/config.mk flow/session.tcl flow/route.tcl
 FINISH_INPUTS = $(LAYOUT_DIR)/5_route.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) flow/config.mk flow/session.tcl flow/finish.tcl
 GDS_INPUTS = $(LAYOUT_DIR)/6_final.def $(GDS_FILES) $(GDS_LAYER_MAP) flow/config.mk flow/gds.py
