@@ -335,6 +335,7 @@ module tsd_tb;
   int source_beat = 0;         // beats of the current job taken
   bit source_abandon = 1'b0;   // drop the current job at the next stall
   int source_gap_max = 0;      // idle cycles before a beat, at most
+  int source_hold_beat = -1;   // the source waits before this beat until it is set back to -1
 
   // output records
   int          serial_total = 0;
@@ -764,6 +765,17 @@ module tsd_tb;
     table_known[table_index][address] = 1'b1;
   endtask
 
+  // The caller watches commit_done while the commit waits.
+  task automatic commit_start();
+    commit_done = 1'b0;
+    fork
+      begin
+        table_write_word(0, commit_address, commit_value, COMMIT_TIMEOUT);
+        commit_done = 1'b1;
+      end
+    join_none
+  endtask
+
   task automatic tables_prepare(input int image, input int bank, input int qp, input bit whole);
     for (int word = 0; word < bank_words; word++)
       if (word_needed(word, qp, whole))
@@ -873,6 +885,10 @@ module tsd_tb;
         if (beat == job_beats[job]) begin
           lost = 1'b1;
           break;
+        end
+        while (beat == source_hold_beat) begin
+          source_idle();
+          @(negedge clk);
         end
         if (source_gap_max > 0)
           repeat (random_range(0, source_gap_max)) begin
@@ -1638,13 +1654,7 @@ module tsd_tb;
     held = (first + 2) % mb_count;
     commit_address = 32 * mb_bank(held) + mb_qp(held) % 6;
     commit_value = ~table_word[0][commit_address];
-    commit_done = 1'b0;
-    fork
-      begin
-        table_write_word(0, commit_address, commit_value, COMMIT_TIMEOUT);
-        commit_done = 1'b1;
-      end
-    join_none
+    commit_start();
     repeat (1500)
       @(posedge clk);
     if (commit_done)
@@ -1695,13 +1705,7 @@ module tsd_tb;
 
     commit_address = 32 * bank + mb_qp(ready[0]) % 6;
     commit_value = table_word[0][commit_address];
-    commit_done = 1'b0;
-    fork
-      begin
-        table_write_word(0, commit_address, commit_value, COMMIT_TIMEOUT);
-        commit_done = 1'b1;
-      end
-    join_none
+    commit_start();
     while (!(rb_req && rb_addr == ADDR_SCALE_COMMIT))
       @(posedge clk);
     presented = cycle;
@@ -1745,6 +1749,115 @@ module tsd_tb;
     wait_drained();
   endtask
 
+  // A word of one bank is rewritten with the value it holds while a
+  // macroblock on that bank is held at beat 16 and SCALE_BANK already selects
+  // the other bank. The next macroblock, on the other bank, follows the last
+  // beat at full rate and must be taken while the commit still waits for the
+  // front end of the first. Because rb_ack trails the end of the wait by the
+  // crossing of the acknowledge, the take must come a margin before rb_ack.
+  task automatic commit_to_other_bank_in_traffic();
+    int bank;
+    int held;
+    int next;
+    int first_job;
+    int margin;
+    longint presented;
+    longint released;
+    longint offered;
+    longint taken;
+    longint acknowledged;
+    longint deadline;
+
+    bank = scale_bank_now;
+    held = find_mb(bank, 0);
+    next = find_mb(1 - bank, 0);
+    for (int m = 0; m < mb_count; m++) begin
+      if (held < 0 && mb_bank(m) == bank)
+        held = m;
+      if (next < 0 && mb_bank(m) == 1 - bank)
+        next = m;
+    end
+    if (held < 0 || next < 0) begin
+      fail("the case does not use both scale banks");
+      return;
+    end
+
+    // tables and staging in place with the pipeline empty
+    tables_prepare(mb_image(held), bank, mb_qp(held), agent_whole);
+    tables_prepare(mb_image(next), 1 - bank, mb_qp(next), agent_whole);
+    commit_address = 32 * bank + mb_qp(held) % 6;
+    commit_value = table_word[0][commit_address];
+    table_write_word(0, commit_address, commit_value, REG_TIMEOUT);
+
+    // first macroblock held at beat 16, SCALE_BANK switched behind it
+    source_gap_max = 0;
+    lev_mode = READY_ALWAYS;
+    rec_mode = READY_ALWAYS;
+    source_hold_beat = 16;
+    first_job = jobs_queued;
+    queue_mb(held);
+    queue_mb(next);
+    deadline = cycle + 2000;
+    while (!(jobs_cleared == jobs_queued && jobs_started > first_job && source_beat == 16) && cycle < deadline)
+      @(posedge clk);
+    if (cycle >= deadline || scale_bank_now != 1 - bank) begin
+      fail($sformatf("mb %0d on bank %0d was not held at beat 16 with SCALE_BANK switched to bank %0d", held, bank, 1 - bank));
+      source_hold_beat = -1;
+      wait_drained();
+      return;
+    end
+
+    // commit to the held bank, given time to reach the core
+    margin = int'(8.0 * reg_period_ns / clk_period_ns);
+    commit_start();
+    while (!(rb_req && rb_addr == ADDR_SCALE_COMMIT))
+      @(posedge clk);
+    presented = cycle;
+    while (cycle < presented + margin && !rb_ack)
+      @(posedge clk);
+    released = cycle;
+    source_hold_beat = -1;
+    if (rb_ack) begin
+      fail($sformatf("SCALE_COMMIT to word %0d of bank %0d was acknowledged at cycle %0d while mb %0d, held at beat 16, still held that bank",
+                     commit_address, bank, cycle, held));
+      while (!commit_done)
+        @(posedge clk);
+      wait_drained();
+      return;
+    end
+
+    // next macroblock against the acknowledge
+    offered = 0;
+    taken = 0;
+    acknowledged = 0;
+    deadline = cycle + 4000;
+    while ((taken == 0 || acknowledged == 0) && cycle < deadline) begin
+      @(posedge clk);
+      if (offered == 0 && mb_valid && mb_first)
+        offered = cycle;
+      if (taken == 0 && mb_valid && mb_ready && mb_first)
+        taken = cycle;
+      if (acknowledged == 0 && rb_ack)
+        acknowledged = cycle;
+    end
+    $display("SCALE_COMMIT to word %0d of bank %0d presented at cycle %0d, acknowledged at cycle %0d, mb %0d on the selected bank %0d offered at cycle %0d and taken at cycle %0d",
+             commit_address, bank, presented, acknowledged, next, 1 - bank, offered, taken);
+    if (acknowledged == 0)
+      fail($sformatf("SCALE_COMMIT to word %0d of bank %0d was not acknowledged in the 4000 cycles after mb %0d was let go at cycle %0d",
+                     commit_address, bank, held, released));
+    if (offered == 0)
+      fail($sformatf("the first beat of mb %0d was not offered in the 4000 cycles after mb %0d was let go at cycle %0d", next, held, released));
+    else if (acknowledged != 0 && acknowledged <= offered)
+      fail($sformatf("SCALE_COMMIT to word %0d of bank %0d was acknowledged at cycle %0d, before mb %0d, which held that bank, had finished its input",
+                     commit_address, bank, acknowledged, held));
+    else if (taken == 0 || (acknowledged != 0 && taken > acknowledged - margin))
+      fail($sformatf("mb %0d on the selected bank %0d was offered at cycle %0d but taken only at cycle %0d, less than %0d cycles before the SCALE_COMMIT to the other bank %0d was acknowledged at cycle %0d, so that commit stopped new macroblocks",
+                     next, 1 - bank, offered, taken, margin, bank, acknowledged));
+    while (!commit_done)
+      @(posedge clk);
+    wait_drained();
+  endtask
+
   task automatic run_banks();
     int half;
     start_up(1'b0, 1'b1);
@@ -1761,6 +1874,7 @@ module tsd_tb;
       queue_mb(m);
     wait_drained();
     commit_to_selected_bank_in_traffic();
+    commit_to_other_bank_in_traffic();
   endtask
 
   // Returns are timed from the spacing of the decision beats so that their
@@ -1984,13 +2098,7 @@ module tsd_tb;
       commit_address++;
     commit_value = table_word[0][commit_address];
     core_reset_begin();
-    commit_done = 1'b0;
-    fork
-      begin
-        table_write_word(0, commit_address, commit_value, COMMIT_TIMEOUT);
-        commit_done = 1'b1;
-      end
-    join_none
+    commit_start();
     repeat (600)
       @(posedge clk);
     if (commit_done)
@@ -2110,13 +2218,7 @@ module tsd_tb;
 
     commit_address = mb_qp(cut) % 6;
     commit_value = table_word[0][commit_address];
-    commit_done = 1'b0;
-    fork
-      begin
-        table_write_word(0, commit_address, commit_value, COMMIT_TIMEOUT);
-        commit_done = 1'b1;
-      end
-    join_none
+    commit_start();
     deadline = cycle + 4000;
     while (!(commit_done && jobs_done > job) && cycle < deadline)
       @(posedge clk);
