@@ -86,3 +86,13 @@ One row a run that decided something. Timing is at the slow corner in mode ``fun
      - 0 (router)
      - 0 router, 0 deck
      - die 29,311, cells 11,896
+   * - r08 scan order
+     - b3aa3e1
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - 62,174 (51,507 synthesis)
+     - +23.4 (SS)
+     - 0
+     - +4.1 (FF)
+     - 0 (router)
+     - 0 router, 0 deck
+     - die 29,311, cells 11,145

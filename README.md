@@ -4,38 +4,40 @@ Hvar-TSD is the luma transform-size decision unit of an H.264 High-profile inter
 
 ![Routed layout](doc/images/routed.png)
 
-The routed layout of run r06: the scale memories north and south of the forward transforms, the input memories at the west edge, the level and reconstruction pairs in the centre east, the snapshot memories in the east. Fill and supply wires are not drawn.
+The routed layout of run r08: the scale memories north and south of the forward transforms, the input memories at the west edge, the level and reconstruction pairs in the centre east, the snapshot memories in the east. Fill and supply wires are not drawn.
 
 ## Targets
 
-Figures from the whole sign-off run r06 (`runs/r06_signoff.rst`), made on the layout that `make` builds at commit b079606, unless stated. Later commits rebuild that layout byte for byte. Timing is at SS 0.63 V 100 C with 5% OCV and the specification's uncertainties, hold also at FF. Every figure that goes through a memory rests on its typical-only model and is an estimate.
+Figures from the whole sign-off run r08 (its record is in `runs/`), made on the layout that `make` builds at commit b3aa3e1, unless stated. Timing is at SS 0.63 V 100 C with 5% OCV and the specification's uncertainties, hold also at FF. Every figure that goes through a memory rests on its typical-only model and is an estimate.
 
 | target | limit | measured |
 |---|---|---|
-| setup, `func`, SS | 943 ps, slack at least 0 | +23.5 ps (WNS), TNS 0 |
-| hold, `func`, FF | slack at least 0 | +4.9 ps (+12.2 ps at TT, +20.7 ps at SS) |
-| setup and hold, `shift` | 5 ns, slack at least 0 | setup +178.1 ps at SS, hold +4.9 ps at FF |
+| setup, `func`, SS | 943 ps, slack at least 0 | +23.4 ps (WNS), TNS 0 |
+| hold, `func`, FF | slack at least 0 | +4.1 ps (+15.2 ps at TT, +22.2 ps at SS) |
+| setup and hold, `shift` | 5 ns, slack at least 0 | setup +194.4 ps at SS, hold +4.1 ps at FF |
 | throughput (`bench_cycles_per_mb`) | at most 320 | 303 at 2 lanes, 274 at 8 (`tools/throughput.sh`) |
-| placed instances | about 50,000 | 69,168 (51,211 at synthesis) |
-| starting utilization, outline | 53%, 3:2, long side east-west | 53.07%, core 204.444 x 136.080 um, die 208.764 x 140.400 um |
+| placed instances | about 50,000 | 62,174 (51,507 at synthesis) |
+| starting utilization, outline | 53%, 3:2, long side east-west | outline frozen at RTL freeze at 53.07%: core 204.444 x 136.080 um, die 208.764 x 140.400 um. 53.21% with the present RTL |
 | routing layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7 |
-| static IR drop | at most 2% each rail | 1.75% (12.2 mV) at 74.7 mW, of which the memories draw 62.0 mW |
-| SLVT share | at most 32% of cells | 5.9% of 69,168, every register LVT |
+| static IR drop | at most 2% each rail | 1.75% (12.2 mV) at 74.5 mW, of which the memories draw 62.0 mW |
+| SLVT share | at most 32% of cells | 7.1% of 62,174, every register LVT |
 | cell list | nothing off the approved list, synthesis to fill | clean on all five netlists (`make signoff-own`) |
 | DRC, LVS, router | clean | 0 router violations, DRC and LVS pass |
 | equivalence | final netlist equal to the RTL | proved by sign-off and by our own run |
-| scan | full scan, 16 chains, none crossing clocks | 15 chains on `clk` of 1,126 to 1,127 flops, 1 on `reg_clk` of 81, shift simulation passes |
-| coverage | 90% lines and branches | 99.85% lines, 99.59% branches |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 |
+| scan | full scan, 16 chains, none crossing clocks | 15 chains on `clk` of 1,128 to 1,129 flops, 1 on `reg_clk` of 81, shift simulation passes |
+| coverage | 90% lines and branches | 99.85% lines, 99.60% branches |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 |
 
 ## Status
 
-The whole sign-off run r06 gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable). Our own checks (`make signoff-own`: cell list on every netlist, SLVT share, floorplan and scan targets, scan shift simulation, equivalence of the final netlist, four-state reset run, throughput at 2 and 8 lanes) all pass on the same layout.
+The whole sign-off run r08 gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable). Our own checks (`make signoff-own`: cell list on every netlist, SLVT share, floorplan and scan targets, scan shift simulation, equivalence of the final netlist, four-state reset run, throughput at 2 and 8 lanes) all pass on the same layout.
+
+Since the RTL freeze, the RTL changed once, for three cases found by a second reading of the plan (design review, section Second review): a started macroblock completes its input, a commit to the active scale bank stops new macroblocks, and a context set commits only when whole. The floorplan takes the frozen outline as a setting, and the clock-tree stage orders the scan chains by leaf clock net, which cut the hold buffers from 13,460 to 4,518 (r08).
 
 Open or weak:
-- The placed count is 69,168, about 40% above the planned 50,000, at the smallest lane count. Most of it is the transpose and reordering buffers of the 8x8 transforms, the hold buffers at the memory inputs and the 1,168 buffers of the scan enable tree.
-- Four mutants survive that change nothing seen at the ports: `rb_rdata` while `rb_ack` is low, a clock gate's test enable (power only), a context that is reloaded before it is used, and a half that the input stage already holds.
-- Hold at FF has only +4.9 ps (+12.2 ps at TT, +20.7 ps at SS)SHORT of slack.
+- The placed count is 62,174, about 24% above the planned 50,000, at the smallest lane count. Most of it is the transpose and reordering buffers of the 8x8 transforms, 4,518 hold buffers and the 1,168 buffers of the scan enable tree.
+- Three mutants survive that change nothing seen at the ports, as far as we can tell without a proof: a clock gate's test enable (power only), a context that is reloaded before it is used, and a half that the input stage already holds.
+- Hold at FF has +4.1 ps of slack, on a memory input whose 50 ps hold time comes from the typical-only view.
 - The memories' figures (power, IR drop, timing through them) rest on the kit's fake memory views.
 
 ## Use
