@@ -31,7 +31,7 @@ Timing views rest on the memories' typical-only models, so every figure that goe
 Clocks and resets
 -----------------
 
-- ``clk`` is the 1.06 GHz core clock (943 ps). Port budgets count from the mean arrival of ``clk`` at the port registers. The partition's insertion delay is 306 ps at the slow corner in the signed-off layout (run r06), and the top must balance its own registers to it.
+- ``clk`` is the 1.06 GHz core clock (943 ps). Port budgets count from the mean arrival of ``clk`` at the port registers. The partition's insertion delay is 332 ps at the slow corner in the signed-off layout (run r08), and the top must balance its own registers to it.
 - ``reg_clk`` is the 250 MHz register clock, asynchronous to ``clk``. Only the register front end runs on it.
 - ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each is synchronized inside, so the top needs no synchronizer. A reset must be held for at least 4 cycles of its clock.
 - In scan shift both clocks run at 200 MHz, and ``scan_en`` and ``test_mode`` are 1. ``test_mode`` is 0 in operation.
