@@ -429,7 +429,7 @@ The front end, both estimators, the decision and the output stage each run on a 
 Scan
 ~~~~
 
-Every flop becomes an SDFH scan flop (LVT, QN only, so chains invert). The swap is made after the floorplan and the chains are stitched by placement after the first global placement. Once the clock tree is built, each chain keeps its flops but is ordered again so that the flops on one leaf clock net follow each other. A hop between flops on different leaves sees the skew between them, and at the fast corner most such hops needed a hold buffer. There are 16 chains. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``reg_clk`` domain, so no chain crosses clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` tied low and are rewired by the layout. In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 5 ns, and the two domains are asynchronous.
+Every flop becomes an SDFH scan flop (LVT, QN only, so chains invert). The swap is made after the floorplan and the chains are stitched by placement after the first global placement. Once the clock tree is built, the chains of each clock are cut again from one walk over the leaves of the tree, so that the flops on one leaf clock net follow each other. Each chain keeps its length, its end flop and its ports. A hop between flops on different leaves sees the skew between them, and at the fast corner most such hops needed a hold buffer. There are 16 chains. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``reg_clk`` domain, so no chain crosses clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` tied low and are rewired by the layout. In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 5 ns, and the two domains are asynchronous.
 
 Timing budget
 -------------
