@@ -107,3 +107,10 @@ load_ff = 4
 [[goal]]
 figure = "bench_cycles_per_mb"      # from the workload run's FIGURE cycles_per_mb line
 max = 320
+
+# OUTLINE
+# Frozen at RTL freeze: die 208.764 x 140.400 um around a core of 204.444 x 136.080 um (53% starting utilization, 3:2).
+[[goal]]
+figure = "die_area_um2"
+min = 29310
+max = 29311
