@@ -22,8 +22,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
 # TEST CONTROLS
 # Test mode is held through shift, so every clock gate is open and each reset is taken from its pin.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode only moves the chains, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
 
 # DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -50,6 +48,18 @@ set_input_delay {*}$register -max [expr {0.50 * $reg_period}] [get_ports {scan_i
 set_input_delay {*}$register -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$register -max [expr {0.50 * $reg_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[15]}]
+
+# SCAN ENABLE
+# scan_en switches between the last shift and the capture edge, so its tree to the SE pins and the
+# clock gates is timed like a scan input against the clock of each flop it reaches. The functional
+# paths are then timed in this mode too, at the shift period.
+set_input_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$register -max [expr {0.50 * $reg_period}] [get_ports scan_en] -add_delay
+set_input_delay {*}$register -min 0 [get_ports scan_en] -add_delay
+# Each flop is timed against the budget of its own clock, so the budget of the other clock does not apply.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # FUNCTIONAL PORTS
 # The functional interfaces are idle while the chains shift, so their ports have no budget in this mode.

@@ -429,7 +429,9 @@ The front end, both estimators, the decision and the output stage each run on a 
 Scan
 ~~~~
 
-Every flop becomes an SDFH scan flop (LVT, QN only, so chains invert). The swap is made after the floorplan and the chains are stitched by placement after the first global placement. Once the clock tree is built, the chains of each clock are cut again from one walk over the leaves of the tree, so that the flops on one leaf clock net follow each other. Each chain keeps its length, its end flop and its ports. A hop between flops on different leaves sees the skew between them, and at the fast corner most such hops needed a hold buffer. There are 16 chains. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``reg_clk`` domain, so no chain crosses clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` tied low and are rewired by the layout. In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 5 ns, and the two domains are asynchronous.
+Every flop becomes an SDFH scan flop (LVT, QN only, so chains invert). The swap is made after the floorplan and the chains are stitched by placement after the first global placement. Once the clock tree is built, the chains of each clock are cut again from one walk over the leaves of the tree, so that the flops on one leaf clock net follow each other. Each chain keeps its length, its end flop and its ports. A hop between flops on different leaves sees the skew between them, and at the fast corner most such hops needed a hold buffer. There are 16 chains. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``reg_clk`` domain, so no chain crosses clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` tied low and are rewired by the layout. In shift mode ``test_mode`` is 1, both clocks run at 5 ns, and the two domains are asynchronous.
+
+``scan_en`` falls before a capture edge and rises after it, so shift mode times it as an input. It gets the budget of a scan port, 50% of the shift period, against the clock of each flop it reaches, and the functional paths are then timed at 5 ns in that mode too. Its buffer tree is built when the chains are stitched. Sinks are grouped by location, and groups are buffered again until a root buffer at the south edge drives few loads. The fanout of a group is the largest of 48, 32, 24 and 16 whose tree keeps every pin it drives, the inputs of its own buffers included, within 160 ps of slew at the slow corner (half the library's limit of 320 ps, which leaves room for the routed wires) and meets the shift budget. Timing repair leaves the tree alone, because ``scan_en`` is a constant in function mode.
 
 Timing budget
 -------------
@@ -497,3 +499,50 @@ Macros get a 2 um halo and stand flush with the core edge where they touch it. T
 Power uses M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps for power only. Signals route on M2 to M7. The block is fed over its M9 straps, and static IR drop must stay within 2% of the supply on each rail with 1.5 mW for each memory.
 
 The design has one level, so flat timing across a hierarchy does not apply.
+
+Layout flow
+-----------
+
+The layout runs the stages of OpenROAD-flow-scripts from its own Makefile, with ``flow/config.mk`` as the design configuration and the synthesized netlist handed in. The block's own steps are hooked into the flow's stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - the flow's step
+     - our hook or setting
+   * - floorplan
+     - outline from ``CORE_AREA`` and ``DIE_AREA``, tracks, tie cells
+     - the frozen outline, scan swap after the floorplan (``scan_swap.tcl``)
+   * - macros
+     - macro placement
+     - every memory placed by ``macros.tcl``, so the macro placer has nothing left to do
+   * - taps, power
+     - the platform's tap script, ``pdngen``
+     - our grid (``pdn.tcl``), then a check that both supplies are connected
+   * - first placement
+     - global placement without pins
+     - a lower density in the middle band, then stitching of the chains and the ``scan_en`` tree
+   * - pins
+     - pin placement
+     - the pin sides and keep-outs of ``pins.tcl``
+   * - placement
+     - timing-driven placement, port buffers, repair, legalization
+     - the middle band screen, removed before legalization
+   * - clock tree
+     - tree build and legalization
+     - memory clock pins off the tree before it and back on the register tree after it, the chain order by leaf, then repair of both modes at both corners once the port budgets follow the tree
+   * - global route
+     - routing, repair of both corners
+     - shift mode added to the repair
+   * - detailed route, fill
+     - routing, antenna repair, fill
+     - a check that every row is filled and the rule check after fill
+   * - ECO
+     - (the flow's density fill step, unused)
+     - ``eco.tcl`` repairs the routed database in place where extracted timing misses a margin
+   * - final
+     - extraction, final netlist and DEF
+     - timing of both modes on the extracted parasitics
+
+Repair at the clock tree runs in our hook, because the port budgets count from the mean register clock arrival and exist only once the tree is built. The flow writes the constraints of each stage with every value resolved, so later stages read them without the sign-off helper.

@@ -235,7 +235,7 @@ def check_outline(design, masters, sites, settings):
         if not is_physical(master):
             area += master.size[0] * master.size[1]
     utilization = 100.0 * area / (width * height)
-    target = float(settings["CORE_UTILIZATION"])
+    target = float(settings["TARGET_UTILIZATION"])
     print(f"core {width:.3f} x {height:.3f} um, utilization {utilization:.2f}% (target {target:g}%)")
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         fail(f"starting utilization {utilization:.2f}%, target {target:g}%")
@@ -276,7 +276,7 @@ def check_macros(design, masters, core):
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
             fail(f"{memory} is not inside the core")
         halo = component["halo"]
-        if halo is None or min(halo) < round(float(os.environ.get("MACRO_PLACE_HALO", 2)) * units):
+        if halo is None or min(halo) < round(float(os.environ["MEMORY_HALO"]) * units):
             fail(f"{memory} has halo {halo}, expected {os.environ.get('MACRO_PLACE_HALO', 2)} um on every side")
         gaps = {"west": box[0] - core[0], "south": box[1] - core[1],
                 "east": core[2] - box[2], "north": core[3] - box[3]}
@@ -306,7 +306,7 @@ def check_keepouts(design, masters, boxes):
     units = design.units
     keepouts = []
     for memory, box in boxes.items():
-        halo = round(float(os.environ.get("MACRO_PLACE_HALO", 2)) * units)
+        halo = round(float(os.environ["MEMORY_HALO"]) * units)
         keepouts.append((memory, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)))
     intruders = 0
     for name, component in design.components.items():
@@ -519,7 +519,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     args = parser.parse_args()
 
-    names = ["CORE_UTILIZATION", "CORE_WIDTH", "CORE_HEIGHT", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"]
+    names = ["TARGET_UTILIZATION", "MEMORY_HALO", "CORE_WIDTH", "CORE_HEIGHT", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"]
     missing = [name for name in names if not os.environ.get(name)]
     if missing:
         sys.exit("check_targets: settings missing from the environment (run it through make): " + " ".join(missing))

@@ -1,52 +1,11 @@
-source flow/session.tcl
-set libraries [read_design_libraries]
-read_db $::env(RESULTS_DIR)/3_place.odb
-
-# MODES AND CORNERS
-define_mode_scenes $libraries
-
-# PARASITICS AND CELLS
-source $::env(SET_RC_TCL)
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-
-apply_cell_list
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# PORT BUFFERS
-# Every port that switches must meet a buffer, not logic. Clock ports and
-# inputs held by case analysis are left out.
-buffer_ports
-
-# MEMORY CLOCK PINS
-# The tree builder would put the memories on a macro tree of their own, clocked
-# well ahead of the registers. Their clock pins come off before the tree is
-# built and go back onto the register tree afterwards.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set memory_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
-      continue
-    }
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    lappend memory_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
-  }
-}
-puts "cts: [llength $memory_pins] memory clock pins taken off their nets"
-
-# CLOCK TREE
-clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(CTS_ARGS)
 
 # CONSTRAINTS WITH THE TREE BUILT
 # Port budgets count from the mean register clock arrival, which exists only now.
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FILE)
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+source [file join [file dirname [info script]] modes.tcl]
+load_modes
 
 # MEMORIES ON THE REGISTER TREE
 # Each memory gets a buffer of its own near its clock pins. The buffer is driven
@@ -105,7 +64,7 @@ proc net_above {net} {
 proc clock_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   with_output_to_variable text {
-    report_arrival -scene slow_func -digits 3 $pin
+    report_arrival -scene slow -digits 3 $pin
   }
   if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text - clock early late]} {
     error "cts: no clock arrival at [get_full_name $pin]"
@@ -115,7 +74,7 @@ proc clock_arrival {iterm} {
 
 set memories [dict create]
 set leaves [dict create]
-foreach item $memory_pins {
+foreach item $::memory_pins {
   lassign $item iterm net
   dict lappend memories [[$iterm getInst] getName] $item
   if {![dict exists $leaves $net]} {
@@ -123,7 +82,7 @@ foreach item $memory_pins {
   }
 }
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round($::env(MACRO_PLACE_HALO) * $dbu)}]
+set halo [expr {round($::env(MEMORY_HALO) * $dbu)}]
 set index 0
 dict for {name items} $memories {
   lassign [lindex $items 0] iterm net
@@ -176,7 +135,7 @@ dict for {name items} $memories {
     [$buffer findITerm A] connect $candidate
     estimate_parasitics -placement
     lassign [clock_arrival $iterm] clock arrival
-    set gap [expr {$arrival - [mean_clock_arrival $clock slow_func]}]
+    set gap [expr {$arrival - [mean_clock_arrival $clock slow]}]
     if {$best eq "" || abs($gap) < abs([lindex $best 1])} {
       set best [list $candidate $gap]
     }
@@ -192,7 +151,7 @@ global_connect
 detailed_placement
 
 # SCAN ORDER
-source flow/scan_order.tcl
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # TIMING REPAIR
 estimate_parasitics -placement
@@ -206,12 +165,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_cts
 report_clock_skew
-foreach scene {slow_func fast_func slow_shift fast_shift} {
-  puts [format "cts %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f (ps)" $scene \
-    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
-}
+report_scenes cts
 report_design_area
-
-write_db $::env(RESULTS_DIR)/4_cts.odb
 write_def $::env(RESULTS_DIR)/4_cts.def

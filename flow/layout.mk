@@ -5,19 +5,32 @@ LAYOUT_DIR = build/layout
 IMAGE_EXE ?= openroad
 
 STAMP ?= python3 flow/stamp.py
-LIBRARY_INPUTS = $(RESTRICTED_LIB_DIR)/summary.txt $(LIB_LIST) $(RESTRICTED_LIB_DIR)/liberty $(MACRO_LIB_FILES) \
-  $(wildcard $(DONT_USE_FILE))
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(LIBRARY_INPUTS) flow/config.mk \
-  flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl $(PDN_TCL) flow/pins.tcl
-PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(SDC_FILE) $(LIBRARY_INPUTS) flow/config.mk \
-  flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl
-CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) flow/config.mk flow/session.tcl flow/cts.tcl flow/scan_order.tcl
-ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) flow/config.mk flow/session.tcl flow/route.tcl
-FINISH_INPUTS = $(LAYOUT_DIR)/5_route.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) flow/config.mk flow/session.tcl flow/finish.tcl
-GDS_INPUTS = $(LAYOUT_DIR)/6_final.def $(GDS_FILES) $(GDS_LAYER_MAP) flow/config.mk flow/gds.py
-GDS_CMD = python3 flow/gds.py --def $(LAYOUT_DIR)/6_final.def --tech $(GDS_LAYER_MAP) \
-  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) $(addprefix --gds ,$(GDS_FILES)) \
-  --allow-empty '$(GDS_ALLOW_EMPTY)' --output $(LAYOUT_DIR)/6_final.gds
+LIBRARY_INPUTS = $(RESTRICTED_LIB_DIR)/summary.txt $(LIB_LIST) $(FAST_LIB_LIST) $(RESTRICTED_LIB_DIR)/liberty \
+  $(MACRO_LIB_FILES)
+
+# OPENROAD-FLOW-SCRIPTS
+# The flow's own stages run from its Makefile with this project's settings and hooks. Each call runs the
+# named stages without looking at dates, and the content stamps below decide which calls are due.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  $(FLOW_TOOLS) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  RESULTS_DIR=$(abspath $(LAYOUT_DIR)) LOG_DIR=$(abspath $(LAYOUT_DIR))/logs \
+  REPORTS_DIR=$(abspath $(LAYOUT_DIR))/reports OBJECTS_DIR=$(abspath $(LAYOUT_DIR))/objects
+FLOW_STAGE = $(FLOW_MAKE) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(2).log; exit 1; }
+
+FLOW_SETTINGS = flow/config.mk tools/layout_tools.mk
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(FUNC_SDC_FILE) \
+  $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_TCL) $(PDN_TCL) $(POST_PDN_TCL)
+PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(PRE_GLOBAL_PLACE_TCL) \
+  $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
+MODE_INPUTS = $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/modes.tcl
+CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(MODE_INPUTS) $(PRE_CTS_TCL) \
+  $(POST_CTS_TCL) flow/scan_order.tcl
+ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(MODE_INPUTS) $(PRE_GLOBAL_ROUTE_TCL) \
+  $(POST_GLOBAL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(POST_FILLCELL_TCL)
+FINISH_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(MODE_INPUTS) $(POST_DENSITY_FILL_TCL) \
+  $(POST_FINAL_REPORT_TCL)
+GDS_INPUTS = $(LAYOUT_DIR)/6_final.def $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(ADDITIONAL_GDS) \
+  $(FLOW_SETTINGS)
 VIEW_CORNERS = slow fast typical
 VIEWS_DIR = $(LAYOUT_DIR)/views
 VIEWS_INPUTS = $(LAYOUT_DIR)/6_final.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) $(TYPICAL_LIB_LIST) \
@@ -27,23 +40,26 @@ IR_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) $(L
 .PHONY: floorplan place cts route finish gds views ir layout-image route-image check-targets check-targets-bad FORCE
 
 # FLOORPLAN
+# The flow copies the handed-in netlist and constraints, then builds the floorplan from them.
 build/stamps/floorplan.sha: $(SYNTH_NETLIST_FILES) $(RESTRICTED_LIB_DIR)/summary.txt FORCE
-	@$(STAMP) $@ --text '$(LAYOUT_RUN)' $(FLOORPLAN_INPUTS)
+	@$(STAMP) $@ --text '$(FLOW_MAKE)' $(FLOORPLAN_INPUTS)
 
 $(LAYOUT_DIR)/2_floorplan.odb: build/stamps/floorplan.sha
 	@mkdir -p $(LAYOUT_DIR)
-	RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/floorplan.tcl > $(LAYOUT_DIR)/2_floorplan.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/2_floorplan.log; exit 1; }
+	$(call FLOW_STAGE,do-yosys do-1_synth do-floorplan,2_floorplan)
+
+$(LAYOUT_DIR)/2_floorplan.def: $(LAYOUT_DIR)/2_floorplan.odb
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 
 # PLACEMENT
-build/stamps/place.sha: $(LAYOUT_DIR)/2_floorplan.odb $(SDC_FILE) FORCE
-	@$(STAMP) $@ --text '$(LAYOUT_RUN)' $(PLACE_INPUTS)
+build/stamps/place.sha: $(LAYOUT_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ --text '$(FLOW_MAKE)' $(PLACE_INPUTS)
 
 $(LAYOUT_DIR)/3_place.odb: build/stamps/place.sha
-	RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/place.tcl > $(LAYOUT_DIR)/3_place.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/3_place.log; exit 1; }
+	$(call FLOW_STAGE,do-place,3_place)
+
+$(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_place.odb
 
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/3_place.odb flow/place_image.tcl
 	RESULTS_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -no_splash -exit flow/place_image.tcl > $(LAYOUT_DIR)/place_image.log 2>&1
@@ -53,32 +69,29 @@ place: $(LAYOUT_DIR)/3_place.odb
 layout-image: $(LAYOUT_DIR)/place.png
 
 # CLOCK TREE
-build/stamps/cts.sha: $(LAYOUT_DIR)/3_place.odb $(SDC_FILE) FORCE
-	@$(STAMP) $@ --text '$(LAYOUT_RUN) $(CTS_ARGS)' $(CTS_INPUTS)
+build/stamps/cts.sha: $(LAYOUT_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ --text '$(FLOW_MAKE)' $(CTS_INPUTS)
 
 $(LAYOUT_DIR)/4_cts.odb: build/stamps/cts.sha
-	RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/cts.tcl > $(LAYOUT_DIR)/4_cts.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/4_cts.log; exit 1; }
+	$(call FLOW_STAGE,do-cts,4_cts)
 
 cts: $(LAYOUT_DIR)/4_cts.odb
 
-# ROUTING
-build/stamps/route.sha: $(LAYOUT_DIR)/4_cts.odb $(SDC_FILE) FORCE
-	@$(STAMP) $@ --text '$(LAYOUT_RUN)' $(ROUTE_INPUTS)
+# ROUTING AND FILL
+build/stamps/route.sha: $(LAYOUT_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ --text '$(FLOW_MAKE)' $(ROUTE_INPUTS)
 
 $(LAYOUT_DIR)/5_route.odb: build/stamps/route.sha
-	RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/route.tcl > $(LAYOUT_DIR)/5_route.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/5_route.log; exit 1; }
+	$(call FLOW_STAGE,do-route,5_route)
 
 route: $(LAYOUT_DIR)/5_route.odb
 
-# FILL AND FINAL NETLIST
-build/stamps/finish.sha: $(LAYOUT_DIR)/5_route.odb $(SDC_FILE) FORCE
-	@$(STAMP) $@ --text '$(LAYOUT_RUN)' $(FINISH_INPUTS)
+# ECO AND FINAL DATABASE
+build/stamps/finish.sha: $(LAYOUT_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ --text '$(FLOW_MAKE)' $(FINISH_INPUTS)
 
 $(LAYOUT_DIR)/6_final.odb: build/stamps/finish.sha
-	RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/finish.tcl > $(LAYOUT_DIR)/6_final.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/6_final.log; exit 1; }
+	$(call FLOW_STAGE,do-finish,6_final)
 
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
 
@@ -86,10 +99,10 @@ finish: $(LAYOUT_DIR)/6_final.odb
 
 # GDS
 build/stamps/gds.sha: $(LAYOUT_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ --text '$(GDS_CMD)' $(GDS_INPUTS)
+	@$(STAMP) $@ --text '$(FLOW_MAKE)' $(GDS_INPUTS)
 
 $(LAYOUT_DIR)/6_final.gds: build/stamps/gds.sha
-	$(GDS_CMD) > $(LAYOUT_DIR)/6_final_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_final_gds.log; exit 1; }
+	$(call FLOW_STAGE,do-gds,6_final_gds)
 
 gds: $(LAYOUT_DIR)/6_final.gds
 

@@ -1,3 +1,5 @@
+# The flow sources this file inside a procedure, so the procedures below share these as globals.
+global block dbu core_x core_y halo
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -5,7 +7,7 @@ set core_x [$core xMin]
 set core_y [$core yMin]
 set width [expr {double([$core dx]) / $dbu}]
 set height [expr {double([$core dy]) / $dbu}]
-set halo $::env(MACRO_PLACE_HALO)
+set halo $::env(MEMORY_HALO)
 set pair_spacing $::env(MACRO_PAIR_SPACING)
 
 proc place_memory {instance master_name x y} {

@@ -29,5 +29,3 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Memory supply pins are M4 stripes, reached from the M5 straps above them.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {2 2 2 2}
 add_pdn_connect -grid memories -layers {M4 M5}
-
-pdngen

@@ -1,3 +1,5 @@
+# The flow sources this file inside a procedure, so the procedures below share these as globals.
+global block dbu
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -17,7 +19,7 @@ proc macro_span {instance axis} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp "^${instance}\[./\]" [$inst getName]]} {
       set box [$inst getBBox]
-      set halo $::env(MACRO_PLACE_HALO)
+      set halo $::env(MEMORY_HALO)
       if {$axis eq "x"} {
         return [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box xMax] / double($dbu) + $halo}]]
       }
@@ -54,5 +56,5 @@ foreach instance {u_scale_inv_ram u_recon4_ram u_recon8_ram} {
   lappend exclusions -exclude bottom:[format %.2f-%.2f {*}[macro_span $instance x]]
 }
 
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-  -min_distance $::env(IO_MIN_DISTANCE) {*}$exclusions
+# The flow's pin placement runs next with these arguments.
+set ::env(PLACE_PINS_ARGS) [concat -min_distance $::env(IO_MIN_DISTANCE) $exclusions]

@@ -19,10 +19,7 @@ save_image -resolution 0.35 {*}$options $::env(RESULTS_DIR)/route.png
 # The router draws no picture and its guides do not fill the heat map, so the
 # placement is routed globally once more here with the same layers and
 # adjustment. The figures in the route log remain the router's own.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(ROUTING_LAYER_ADJUSTMENT)
+source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -allow_congestion
 gui::set_heatmap Routing rebuild
 foreach {control value} {Nets/Signal false Nets/Clock false "Instances/StdCells/*" false} {

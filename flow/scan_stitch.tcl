@@ -212,19 +212,13 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN ENABLE TREE
-# Sinks are grouped by location, a buffer drives each group from its centre,
-# and groups of buffers are buffered again until the port drives few loads.
-set scan_enable [[$block findBTerm scan_en] getNet]
-$scan_enable setDoNotTouch 0
-set buffer_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
-set fanout $::env(SCAN_ENABLE_FANOUT)
-set sinks {}
-foreach iterm [$scan_enable getITerms] {
-  lassign [[$iterm getInst] getLocation] x y
-  lappend sinks [list $iterm $x $y]
-}
-set level 0
-while {[llength $sinks] > $fanout} {
+# Sinks are grouped by location and a buffer drives each group from its
+# centre. The buffers are grouped again, level by level, until one root
+# buffer drives the rest from their centre. Each level takes the largest
+# fanout whose nets keep every input they drive within the slew limit at the
+# slow corner, so wide groups stand where the loads lie close together.
+proc group_level {sinks fanout level master} {
+  set block [ord::get_db_block]
   set groups [expr {([llength $sinks] + $fanout - 1) / $fanout}]
   set columns [expr {int(ceil(sqrt($groups)))}]
   set parents {}
@@ -235,7 +229,7 @@ while {[llength $sinks] > $fanout} {
       set group [lrange $column $first [expr {$first + $fanout - 1}]]
       # Buffer and net names differ, since a netlist cannot hold a cell and a wire of one name.
       set name "scan_enable_${level}_$group_index"
-      set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       set net [odb::dbNet_create $block $name]
       set sum_x 0
       set sum_y 0
@@ -257,30 +251,105 @@ while {[llength $sinks] > $fanout} {
       incr group_index
     }
   }
-  puts "scan: scan_en level $level has $group_index buffers"
+  return $parents
+}
+
+proc ungroup_level {sinks parents} {
+  set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+  foreach item $sinks {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $scan_enable
+  }
+  foreach item $parents {
+    set inst [[lindex $item 0] getInst]
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# Worst slew at the given inputs at the slow corner, and the pin that sees it.
+proc worst_slew {sinks} {
+  estimate_parasitics -placement
+  set worst [list 0.0 ""]
+  foreach item $sinks {
+    set iterm [lindex $item 0]
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew [get_full_name $pin]]
+    }
+  }
+  return $worst
+}
+
+source [file join [file dirname [info script]] modes.tcl]
+load_modes
+set scan_enable [[$block findBTerm scan_en] getNet]
+$scan_enable setDoNotTouch 0
+set sinks {}
+foreach iterm [$scan_enable getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  lappend sinks [list $iterm $x $y]
+}
+set db [ord::get_db]
+set root_master [$db findMaster $::env(SCAN_ENABLE_ROOT_BUFFER)]
+set buffer_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
+set fanouts [lsort -integer -decreasing $::env(SCAN_ENABLE_FANOUTS)]
+set level 0
+while {1} {
+  # ROOT
+  # The root buffer drives what is left once one fanout covers it.
+  if {[llength $sinks] <= [lindex $fanouts 0]} {
+    set parents [group_level $sinks [llength $sinks] root $root_master]
+    lassign [worst_slew $sinks] slew pin
+    if {$slew <= $::env(SCAN_ENABLE_MAX_SLEW)} {
+      puts [format "scan: scan_en root drives %d buffers, slew %.1f ps at %s" [llength $sinks] $slew $pin]
+      break
+    }
+    ungroup_level $sinks $parents
+  }
+
+  # LEVEL
+  set chosen ""
+  foreach fanout $fanouts {
+    if {$fanout >= [llength $sinks]} {
+      continue
+    }
+    set parents [group_level $sinks $fanout $level $buffer_master]
+    lassign [worst_slew $sinks] slew pin
+    if {$slew <= $::env(SCAN_ENABLE_MAX_SLEW)} {
+      set chosen $fanout
+      break
+    }
+    ungroup_level $sinks $parents
+  }
+  if {$chosen eq ""} {
+    error "scan: no scan_en fanout in $::env(SCAN_ENABLE_FANOUTS) keeps level $level within the slew limit"
+  }
+  puts [format "scan: scan_en level %d has %d buffers of fanout %d, slew %.1f ps at %s" \
+    $level [llength $parents] $chosen $slew $pin]
   set sinks $parents
   incr level
 }
-# ROOT BUFFER
-# The top buffers of the tree lie across the die, so a strong root at the pin drives them.
-set root [odb::dbInst_create $block [$db findMaster $::env(SCAN_ENABLE_ROOT_BUFFER)] scan_enable_root_buffer]
-set root_net [odb::dbNet_create $block scan_enable_root]
-foreach item $sinks {
-  set iterm [lindex $item 0]
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $root_net
-}
-[$root findITerm Y] connect $root_net
+set root [[lindex $parents 0 0] getInst]
+$root rename scan_enable_root_buffer
+[[$root findITerm Y] getNet] rename scan_enable_root
 [$root findITerm A] connect $scan_enable
-set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
-$root setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin]}]
-$root setPlacementStatus PLACED
 
-# scan_en is a constant in both modes, so timing repair sees no path through the tree and would rebuffer
-# it with weak inverter pairs (365 ps of slew at the slow corner). The tree is sized here for its loads and
-# kept as built.
+# SHIFT BUDGET
+set paths [find_timing_paths -through [get_nets scan_enable_root] -path_delay max -scene slow_shift]
+set setup [get_property [lindex $paths 0] slack]
+set paths [find_timing_paths -through [get_nets scan_enable_root] -path_delay min -scene slow_shift]
+set hold [get_property [lindex $paths 0] slack]
+puts [format "scan: scan_en setup slack %.1f ps, hold slack %.1f ps in shift mode at the slow corner" $setup $hold]
+if {$setup < 0 || $hold < 0} {
+  error "scan: the scan_en tree misses its shift budget"
+}
+
+# Repair would rebuild the tree from weak cells, since scan_en is a constant in
+# function mode. The tree is kept as sized here.
 $scan_enable setDoNotTouch 1
 foreach inst [$block getInsts] {
   if {[string match scan_enable_* [$inst getName]]} {

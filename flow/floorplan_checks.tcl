@@ -1,0 +1,3 @@
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_def $::env(RESULTS_DIR)/2_floorplan.def
