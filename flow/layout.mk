@@ -37,7 +37,7 @@ VIEWS_INPUTS = $(LAYOUT_DIR)/6_final.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LI
   flow/config.mk flow/views.tcl
 IR_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) $(LIBRARY_INPUTS) $(TYPICAL_LIB_LIST) flow/config.mk flow/ir.tcl
 
-.PHONY: floorplan place cts route finish gds views ir layout-image route-image check-targets check-targets-bad FORCE
+.PHONY: floorplan place cts route finish gds views ir layout-image floorplan-image route-image check-targets check-targets-bad FORCE
 
 # FLOORPLAN
 # The flow copies the handed-in netlist and constraints, then builds the floorplan from them.
@@ -64,9 +64,19 @@ $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_place.o
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/3_place.odb flow/place_image.tcl
 	RESULTS_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -no_splash -exit flow/place_image.tcl > $(LAYOUT_DIR)/place_image.log 2>&1
 
+# FLOORPLAN PICTURE
+# Registers coloured by unit on the placed design, with the memories and the pins.
+FLOORPLAN_IMAGE_CMD = $(or $(PYTHON_EXE),python3) flow/floorplan_image.py --def $(LAYOUT_DIR)/3_place.def \
+  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) --output $(LAYOUT_DIR)/floorplan.png
+
+$(LAYOUT_DIR)/floorplan.png: $(LAYOUT_DIR)/3_place.def flow/floorplan_image.py flow/check_targets.py
+	$(FLOORPLAN_IMAGE_CMD)
+
 place: $(LAYOUT_DIR)/3_place.odb
 
 layout-image: $(LAYOUT_DIR)/place.png
+
+floorplan-image: $(LAYOUT_DIR)/floorplan.png
 
 # CLOCK TREE
 build/stamps/cts.sha: $(LAYOUT_DIR)/3_place.odb FORCE
