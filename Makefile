@@ -37,6 +37,7 @@ SLVT_FILES := $(SYNTH_NETLIST)
 BANNED_CASE := tests/cases/banned_cell.v
 
 -include flow/layout.mk
+-include flow/views.mk
 
 .PHONY: lib synth equiv-synth equiv-layout check-cells slvt check-banned
 
@@ -98,7 +99,7 @@ LAYOUT_NETLISTS := $(SYNTH_NETLIST) build/layout/3_place.def build/layout/4_cts.
 
 .PHONY: signoff signoff-own
 
-signoff: build/layout/6_final.gds build/layout/views/tsd.lef build/layout/ir/ir.rpt
+signoff: build/layout/6_final.gds $(VIEW_FILES) build/layout/ir/ir.rpt
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \

@@ -6,7 +6,7 @@ Hvar-TSD is delivered as one hardened partition. The chip holds four copies, one
 Views
 -----
 
-``make gds views`` builds the hand-off views under ``build/layout/``:
+``make views`` builds the hand-off views from the routed database under ``build/layout/``, and ``make views-check`` checks them:
 
 .. list-table::
    :header-rows: 1
@@ -16,17 +16,37 @@ Views
    * - ``6_final.gds``
      - layout, with the fake memories left as empty cells to be replaced by the real macros
    * - ``views/tsd.lef``
-     - abstract of the partition, signal pins on M4 and M5, supply pins on M9
+     - abstract of the partition: signal pins on M4 at the west and east edges and on M5 at the south edge, supply pins on the M9 straps, M1 to M7 blocked over the whole outline
    * - ``views/tsd_slow.lib``, ``tsd_typical.lib``, ``tsd_fast.lib``
-     - timing models of the ports, each corner written in a session of its own from an SDC without driving cells
-   * - ``6_final.v``
-     - final gate netlist with scan
-   * - ``views/tsd_*.spef``
+     - timing models of the ports in mode ``func`` at SS, TT and FF
+   * - ``views/tsd.v``
+     - gate netlist with scan for timing and simulation, without taps, decaps and fill
+   * - ``views/tsd_lvs.v``
+     - gate netlist for LVS, with every cell and the supply connections
+   * - ``views/tsd_slow.spef``, ``tsd_typical.spef``, ``tsd_fast.spef``
      - extracted parasitics at each corner
-   * - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - the partition's constraints by mode
+   * - ``views/tsd_func.sdc``, ``views/tsd_shift.sdc``
+     - the partition's constraints by mode, with every value resolved to a number
+
+The hand-off SDC files are written from ``constraints/`` with the clock tree built, in the timer that sign-off runs, with the routed netlist and parasitics at the slow corner. They read on their own, without the sign-off command's helper. Each port budget names the register that the helper picks at SS, the one nearest the mean clock arrival, as its reference pin. At TT and FF the helper picks another register, and the budgets then differ from those of ``constraints/`` by at most 1.7 ps in this layout. The files have no driving cells, because those of ``constraints/`` name the slow library, so the integrator gives the drivers of the neighbours.
+
+Each timing model is written in a session of its own, because a session with several corners gives the fast model the slow clock-to-output. The models are made from the hand-off ``tsd_func.sdc``, since a driving cell on the clock port would be counted into every arc. The platform's extraction rules hold one model, so the three SPEF files carry the same parasitics, apart from the last digit of a few hundred values.
+
+The abstract has no shapes on M8, which carries the partition's own supply straps, so the top's M8 must stop at the partition's outline and join it on the M9 pins only.
 
 Timing views rest on the memories' typical-only models, so every figure that goes through a memory is an estimate.
+
+Checks
+------
+
+``make views-check`` runs these checks and fails if any of them fails:
+
+- The abstract is compared with the routed DEF: every signal pin on its planned edge, layer and place, the supply pins exactly on the M9 straps, M1 to M7 blocked over the whole outline and nothing blocked above M7.
+- The two netlists hold the same logic cells, and only the LVS netlist has taps, decaps, fill and supply connections.
+- Each hand-off SDC is read alone into a fresh timing session at SS, TT and FF. Its slacks must equal those of ``constraints/`` without their driving cells within 0.01 ps at SS and within 2 ps at TT and FF.
+- The views are read back at a top level (``tests/cases/views_top.v`` and ``views_top.sdc``) with the neighbours' share of every budget on the top's ports, and the slack of each interface at SS and FF is set beside flat timing of the block with its SPEF and its own constraints.
+
+``make views-check-bad`` shows the first three checks failing on bad inputs in ``tests/cases/``.
 
 Clocks and resets
 -----------------

@@ -18,13 +18,9 @@ GDS_INPUTS = $(LAYOUT_DIR)/6_final.def $(GDS_FILES) $(GDS_LAYER_MAP) flow/config
 GDS_CMD = python3 flow/gds.py --def $(LAYOUT_DIR)/6_final.def --tech $(GDS_LAYER_MAP) \
   $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) $(addprefix --gds ,$(GDS_FILES)) \
   --allow-empty '$(GDS_ALLOW_EMPTY)' --output $(LAYOUT_DIR)/6_final.gds
-VIEW_CORNERS = slow fast typical
-VIEWS_DIR = $(LAYOUT_DIR)/views
-VIEWS_INPUTS = $(LAYOUT_DIR)/6_final.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) $(TYPICAL_LIB_LIST) \
-  flow/config.mk flow/views.tcl
 IR_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) $(LIBRARY_INPUTS) $(TYPICAL_LIB_LIST) flow/config.mk flow/ir.tcl
 
-.PHONY: floorplan place cts route finish gds views ir layout-image route-image check-targets check-targets-bad FORCE
+.PHONY: floorplan place cts route finish gds ir layout-image route-image check-targets check-targets-bad FORCE
 
 # FLOORPLAN
 build/stamps/floorplan.sha: $(SYNTH_NETLIST_FILES) $(RESTRICTED_LIB_DIR)/summary.txt FORCE
@@ -92,21 +88,6 @@ $(LAYOUT_DIR)/6_final.gds: build/stamps/gds.sha
 	$(GDS_CMD) > $(LAYOUT_DIR)/6_final_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_final_gds.log; exit 1; }
 
 gds: $(LAYOUT_DIR)/6_final.gds
-
-# HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, because a
-# session with several corners gives the fast view the slow clock-to-output.
-build/stamps/views.sha: $(LAYOUT_DIR)/6_final.odb $(SDC_FILE) FORCE
-	@$(STAMP) $@ --text '$(LAYOUT_RUN) $(VIEW_CORNERS)' $(VIEWS_INPUTS)
-
-$(VIEWS_DIR)/tsd.lef: build/stamps/views.sha
-	@mkdir -p $(VIEWS_DIR)
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/views.tcl \
-	    > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
-	done
-
-views: $(VIEWS_DIR)/tsd.lef
 
 # IR DROP
 build/stamps/ir.sha: $(LAYOUT_DIR)/6_final.odb FORCE

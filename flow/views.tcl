@@ -12,34 +12,18 @@ foreach lib [concat $libraries $::env(MACRO_LIB_FILES)] {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# CONSTRAINTS WITHOUT PORT DRIVERS
-# The driving cells name the slow library, and the timing model would count the
-# clock port's driver into every arc, so the views are made without them.
-set file [open $::env(SDC_FILE)]
-set lines [split [read $file] "\n"]
-close $file
-set sdc $::env(VIEWS_DIR)/tsd_views.sdc
-set file [open $sdc w]
-foreach line $lines {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $file $line
-  }
-}
-close $file
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
 # PARASITICS
+# The rules hold one model, so every corner is extracted from model 0.
+define_process_corner -ext_model_index 0 $::env(RCX_RULES)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(VIEWS_DIR)/tsd_$corner.spef
 read_spef $::env(VIEWS_DIR)/tsd_$corner.spef
+
+# CONSTRAINTS WITHOUT PORT DRIVERS
+# The driving cells name the slow library, and the timing model would count the clock port's driver
+# into every arc, so the model is made from the hand-off constraints, which have none.
+read_sdc $::env(VIEWS_DIR)/tsd_func.sdc
 puts [format "views %s: setup WNS %.1f, hold WNS %.1f (ps)" $corner [worst_slack -max] [worst_slack -min]]
 
 # TIMING MODEL
 write_timing_model -library_name tsd_$corner -cell_name tsd $::env(VIEWS_DIR)/tsd_$corner.lib
-
-# ABSTRACT
-if {$corner eq "typical"} {
-  write_abstract_lef $::env(VIEWS_DIR)/tsd.lef
-}

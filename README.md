@@ -50,6 +50,8 @@ It runs the model's tests; the sign-off command's lock, design, bench, mutant an
 
 `make signoff` rebuilds everything to GDS, writes the hand-off views (LEF, Liberty at three corners, SPEF, netlist, SDC) and runs the whole sign-off and our own checks (about 50 minutes on 8 threads).
 
+`make views views-check` writes the hand-off views from the routed layout and checks them, reading them back at a top level as the integration notes describe.
+
 Required tools: the `signoff` command, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` lists with their versions. The flow reads the ASAP7 platform of OpenROAD-flow-scripts in place. `build/` holds every generated file and can be a link to another disk.
 
 ## Repository
