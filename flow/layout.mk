@@ -31,13 +31,9 @@ FINISH_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(M
   $(POST_FINAL_REPORT_TCL)
 GDS_INPUTS = $(LAYOUT_DIR)/6_final.def $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(ADDITIONAL_GDS) \
   $(FLOW_SETTINGS)
-VIEW_CORNERS = slow fast typical
-VIEWS_DIR = $(LAYOUT_DIR)/views
-VIEWS_INPUTS = $(LAYOUT_DIR)/6_final.odb $(SDC_FILE) $(LIBRARY_INPUTS) $(FAST_LIB_LIST) $(TYPICAL_LIB_LIST) \
-  flow/config.mk flow/views.tcl
 IR_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) $(LIBRARY_INPUTS) $(TYPICAL_LIB_LIST) flow/config.mk flow/ir.tcl
 
-.PHONY: floorplan place cts route finish gds views ir layout-image floorplan-image route-image check-targets check-targets-bad FORCE
+.PHONY: floorplan place cts route finish gds ir layout-image floorplan-image route-image check-targets check-targets-bad FORCE
 
 # FLOORPLAN
 # The flow copies the handed-in netlist and constraints, then builds the floorplan from them.
@@ -115,21 +111,6 @@ $(LAYOUT_DIR)/6_final.gds: build/stamps/gds.sha
 	$(call FLOW_STAGE,do-gds,6_final_gds)
 
 gds: $(LAYOUT_DIR)/6_final.gds
-
-# HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, because a
-# session with several corners gives the fast view the slow clock-to-output.
-build/stamps/views.sha: $(LAYOUT_DIR)/6_final.odb $(SDC_FILE) FORCE
-	@$(STAMP) $@ --text '$(LAYOUT_RUN) $(VIEW_CORNERS)' $(VIEWS_INPUTS)
-
-$(VIEWS_DIR)/tsd.lef: build/stamps/views.sha
-	@mkdir -p $(VIEWS_DIR)
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/views.tcl \
-	    > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
-	done
-
-views: $(VIEWS_DIR)/tsd.lef
 
 # IR DROP
 build/stamps/ir.sha: $(LAYOUT_DIR)/6_final.odb FORCE
