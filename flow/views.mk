@@ -4,7 +4,7 @@ VIEW_MODES = func shift
 READBACK_CORNERS = slow fast
 VIEW_LIBRARIES = $(LIBRARY_INPUTS) $(FAST_LIB_LIST) $(TYPICAL_LIB_LIST)
 VIEW_FILES = $(VIEWS_DIR)/tsd.lef $(VIEWS_DIR)/tsd.v $(VIEWS_DIR)/tsd_lvs.v \
-  $(VIEW_MODES:%=$(VIEWS_DIR)/tsd_%.sdc) $(VIEW_CORNERS:%=$(VIEWS_DIR)/tsd_%.lib) \
+  $(SDC_CHECKS:%=$(VIEWS_DIR)/tsd_%.sdc) $(VIEW_CORNERS:%=$(VIEWS_DIR)/tsd_%.lib) \
   $(VIEW_CORNERS:%=$(VIEWS_DIR)/tsd_%.spef)
 VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN)
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
@@ -26,22 +26,24 @@ $(VIEWS_DIR)/tsd.lef: build/stamps/views_abstract.sha
 $(VIEWS_DIR)/tsd.v $(VIEWS_DIR)/tsd_lvs.v: $(VIEWS_DIR)/tsd.lef
 
 # CONSTRAINTS
-# One session a mode writes the constraints with the budgets resolved at the slow corner. It runs in
-# the timer that sign-off uses, because the sign-off helper picks the reference registers there.
-$(VIEW_MODES:%=build/stamps/views_%.sha): build/stamps/views_%.sha: $(VIEWS_DIR)/tsd.v FORCE
+# One session a mode and corner writes the constraints with the budgets resolved at that corner, since
+# the register nearest the mean clock arrival, which each budget names, differs between corners. It
+# runs in the timer that sign-off uses, because the sign-off helper picks the reference registers there.
+$(SDC_CHECKS:%=build/stamps/views_sdc_%.sha): build/stamps/views_sdc_%.sha: $(VIEWS_DIR)/tsd.v FORCE
 	@$(STAMP) $@ --text '$(STA_RUN) $*' $(VIEWS_DIR)/tsd.v $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) \
-	  $(SHIFT_SDC_FILE) $(LIBRARY_INPUTS) flow/config.mk flow/views_sdc.tcl
+	  $(SHIFT_SDC_FILE) $(VIEW_LIBRARIES) flow/config.mk flow/views_sdc.tcl
 
-$(VIEW_MODES:%=$(VIEWS_DIR)/tsd_%.sdc): $(VIEWS_DIR)/tsd_%.sdc: build/stamps/views_%.sha
-	VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) RESULTS_DIR=$(LAYOUT_DIR) $(STA_RUN) flow/views_sdc.tcl \
+$(SDC_CHECKS:%=$(VIEWS_DIR)/tsd_%.sdc): $(VIEWS_DIR)/tsd_%.sdc: build/stamps/views_sdc_%.sha
+	VIEW_MODE=$(call split_check,$*,1) VIEW_CORNER=$(call split_check,$*,2) VIEWS_DIR=$(VIEWS_DIR) \
+	  RESULTS_DIR=$(LAYOUT_DIR) $(STA_RUN) flow/views_sdc.tcl \
 	  > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 	@! grep -nE '^ *(source|set_driving_cell)|at_mean_arrival' $@
 
 # TIMING MODELS AND PARASITICS
 # Each corner is written in a session of its own, because a session with several corners gives the
 # fast model the slow clock-to-output.
-$(VIEW_CORNERS:%=build/stamps/views_%.sha): build/stamps/views_%.sha: $(VIEWS_DIR)/tsd_func.sdc FORCE
-	@$(STAMP) $@ --text '$(LAYOUT_RUN) $*' $(LAYOUT_DIR)/6_final.odb $(VIEWS_DIR)/tsd_func.sdc $(VIEW_LIBRARIES) \
+$(VIEW_CORNERS:%=build/stamps/views_%.sha): build/stamps/views_%.sha: $(VIEWS_DIR)/tsd_func_%.sdc FORCE
+	@$(STAMP) $@ --text '$(LAYOUT_RUN) $*' $(LAYOUT_DIR)/6_final.odb $(VIEWS_DIR)/tsd_func_$*.sdc $(VIEW_LIBRARIES) \
 	  $(RCX_RULES) flow/config.mk flow/views.tcl
 
 $(VIEW_CORNERS:%=$(VIEWS_DIR)/tsd_%.lib): $(VIEWS_DIR)/tsd_%.lib: build/stamps/views_%.sha
@@ -66,7 +68,7 @@ $(VIEWS_CHECK_DIR)/source_%.txt: $(VIEW_FILES) flow/interfaces.tcl flow/views_sd
 
 $(VIEWS_CHECK_DIR)/written_%.txt: $(VIEW_FILES) flow/interfaces.tcl flow/views_sdc_check.tcl
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	VIEW_SDC=$(VIEWS_DIR)/tsd_$(call split_check,$*,1).sdc VIEW_CORNER=$(call split_check,$*,2) \
+	VIEW_SDC=$(VIEWS_DIR)/tsd_$*.sdc VIEW_CORNER=$(call split_check,$*,2) \
 	  VIEW_REPORT=$@ VIEWS_DIR=$(VIEWS_DIR) $(STA_RUN) flow/views_sdc_check.tcl > $(@:.txt=.log) 2>&1 \
 	  || { tail -20 $(@:.txt=.log); exit 1; }
 
@@ -81,9 +83,6 @@ $(VIEWS_CHECK_DIR)/top_%.txt: $(VIEW_FILES) tests/cases/views_top.v tests/cases/
 	VIEW_CORNER=$* VIEW_REPORT=$@ VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/views_readback.tcl > $(@:.txt=.log) 2>&1 \
 	  || { tail -20 $(@:.txt=.log); exit 1; }
 
-# ps. The hand-off SDC keeps the reference registers picked at the slow corner, where it must time
-# exactly as its source. At TT and FF the source picks registers of its own, a little apart.
-VIEW_SDC_TOLERANCE = 2
 SDC_REPORTS = $(foreach check,$(SDC_CHECKS),$(VIEWS_CHECK_DIR)/source_$(check).txt $(VIEWS_CHECK_DIR)/written_$(check).txt)
 
 views-check: $(VIEW_FILES) $(SDC_REPORTS) $(BLOCK_REPORTS) $(READBACK_REPORTS)
@@ -94,8 +93,7 @@ views-check: $(VIEW_FILES) $(SDC_REPORTS) $(BLOCK_REPORTS) $(READBACK_REPORTS)
 	  --physical '$(TAP_CELL_NAME) $(DECAP_CELLS) $(FILL_CELLS)' || failed="$$failed netlists"; \
 	for check in $(SDC_CHECKS); do \
 	  echo "sdc $$check:"; \
-	  case $$check in *_slow) tolerance=0.01;; *) tolerance=$(VIEW_SDC_TOLERANCE);; esac; \
-	  python3 flow/compare_slacks.py $(VIEWS_CHECK_DIR)/source_$$check.txt --tolerance $$tolerance \
+	  python3 flow/compare_slacks.py $(VIEWS_CHECK_DIR)/source_$$check.txt --tolerance 0.01 \
 	    --candidate $(VIEWS_CHECK_DIR)/written_$$check.txt || failed="$$failed sdc_$$check"; \
 	done; \
 	python3 flow/compare_slacks.py --table $(BLOCK_REPORTS) --views $(READBACK_REPORTS) || failed="$$failed read-back"; \
@@ -118,7 +116,7 @@ views-check-bad: $(VIEWS_CHECK_DIR)/source_func_slow.txt
 	  status=$$?; cat $(VIEWS_CHECK_DIR)/bad_netlists.log; test $$status -eq 1
 	@grep -q 'timing netlist holds FILLER_ASAP7_75t_L' $(VIEWS_CHECK_DIR)/bad_netlists.log
 	@grep -q 'LVS netlist has no port VSS' $(VIEWS_CHECK_DIR)/bad_netlists.log
-	@sed 's/^set_input_delay 612.9500 /set_input_delay 600.0000 /' $(VIEWS_DIR)/tsd_func.sdc > $(VIEWS_CHECK_DIR)/bad_func.sdc
+	@sed 's/^set_input_delay 612.9500 /set_input_delay 600.0000 /' $(VIEWS_DIR)/tsd_func_slow.sdc > $(VIEWS_CHECK_DIR)/bad_func.sdc
 	@VIEW_SDC=$(VIEWS_CHECK_DIR)/bad_func.sdc VIEW_CORNER=slow VIEW_REPORT=$(VIEWS_CHECK_DIR)/bad_func_slow.txt \
 	  VIEWS_DIR=$(VIEWS_DIR) $(STA_RUN) flow/views_sdc_check.tcl > $(VIEWS_CHECK_DIR)/bad_func_slow.log 2>&1
 	@python3 flow/compare_slacks.py $(VIEWS_CHECK_DIR)/source_func_slow.txt \

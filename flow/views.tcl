@@ -22,7 +22,7 @@ read_spef $::env(VIEWS_DIR)/tsd_$corner.spef
 # CONSTRAINTS WITHOUT PORT DRIVERS
 # The driving cells name the slow library, and the timing model would count the clock port's driver
 # into every arc, so the model is made from the hand-off constraints, which have none.
-read_sdc $::env(VIEWS_DIR)/tsd_func.sdc
+read_sdc $::env(VIEWS_DIR)/tsd_func_$corner.sdc
 puts [format "views %s: setup WNS %.1f, hold WNS %.1f (ps)" $corner [worst_slack -max] [worst_slack -min]]
 
 # TIMING MODEL
