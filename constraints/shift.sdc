@@ -50,16 +50,12 @@ set_output_delay {*}$register -max [expr {0.50 * $reg_period}] [get_ports {scan_
 set_output_delay {*}$register -min 0 [get_ports {scan_out[15]}]
 
 # SCAN ENABLE
-# scan_en switches between the last shift and the capture edge, so its tree to the SE pins and the
-# clock gates is timed like a scan input against the clock of each flop it reaches. The functional
-# paths are then timed in this mode too, at the shift period.
-set_input_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$register -max [expr {0.50 * $reg_period}] [get_ports scan_en] -add_delay
-set_input_delay {*}$register -min 0 [get_ports scan_en] -add_delay
-# Each flop is timed against the budget of its own clock, so the budget of the other clock does not apply.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en switches between the last shift and the capture edge, so the delay of its tree to the SE pins
+# and the clock gates is timed in this mode. The specification gives it no budget at either shift
+# clock, so it is bounded like the asynchronous inputs, to one func core period with no hold check.
+# The functional paths are then timed in this mode too, at the shift period.
+set_max_delay 943 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # FUNCTIONAL PORTS
 # The functional interfaces are idle while the chains shift, so their ports have no budget in this mode.

@@ -338,14 +338,15 @@ $root rename scan_enable_root_buffer
 [[$root findITerm Y] getNet] rename scan_enable_root
 [$root findITerm A] connect $scan_enable
 
-# SHIFT BUDGET
+# SHIFT BOUND
 set paths [find_timing_paths -through [get_nets scan_enable_root] -path_delay max -scene slow_shift]
-set setup [get_property [lindex $paths 0] slack]
-set paths [find_timing_paths -through [get_nets scan_enable_root] -path_delay min -scene slow_shift]
-set hold [get_property [lindex $paths 0] slack]
-puts [format "scan: scan_en setup slack %.1f ps, hold slack %.1f ps in shift mode at the slow corner" $setup $hold]
-if {$setup < 0 || $hold < 0} {
-  error "scan: the scan_en tree misses its shift budget"
+if {![llength $paths]} {
+  error "scan: no timed path through the scan_en tree in shift mode"
+}
+set slack [get_property [lindex $paths 0] slack]
+puts [format "scan: scan_en tree slack %.1f ps against its bound in shift mode at the slow corner" $slack]
+if {$slack < 0} {
+  error "scan: the scan_en tree misses its bound in shift mode"
 }
 
 # Repair would rebuild the tree from weak cells, since scan_en is a constant in
