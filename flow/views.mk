@@ -2,6 +2,8 @@ VIEWS_DIR = $(LAYOUT_DIR)/views
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 READBACK_CORNERS = slow fast
+split_check = $(word $2,$(subst _, ,$1))
+SDC_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
 VIEW_LIBRARIES = $(LIBRARY_INPUTS) $(FAST_LIB_LIST) $(TYPICAL_LIB_LIST)
 VIEW_FILES = $(VIEWS_DIR)/tsd.lef $(VIEWS_DIR)/tsd.v $(VIEWS_DIR)/tsd_lvs.v \
   $(SDC_CHECKS:%=$(VIEWS_DIR)/tsd_%.sdc) $(VIEW_CORNERS:%=$(VIEWS_DIR)/tsd_%.lib) \
@@ -55,10 +57,8 @@ $(VIEWS_DIR)/tsd_%.spef: $(VIEWS_DIR)/tsd_%.lib ;
 # The abstract against the routed layout, each written SDC read alone against its source, and the
 # read-back of the views at the top level against flat timing of the block. A report that cannot be
 # made stops the target. Every comparison runs even after one fails, and the target fails if any did.
-SDC_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
 BLOCK_REPORTS = $(READBACK_CORNERS:%=$(VIEWS_CHECK_DIR)/block_%.txt)
 READBACK_REPORTS = $(READBACK_CORNERS:%=$(VIEWS_CHECK_DIR)/top_%.txt)
-split_check = $(word $2,$(subst _, ,$1))
 
 $(VIEWS_CHECK_DIR)/source_%.txt: $(VIEW_FILES) flow/interfaces.tcl flow/views_sdc_check.tcl
 	@mkdir -p $(VIEWS_CHECK_DIR)
