@@ -115,5 +115,6 @@ signoff-own: build/layout/6_final.gds
 	THREADS=$(THREADS) tools/equiv.sh --layout --netlist build/layout/6_final.v || failed="$$failed equivalence"; \
 	tools/fourstate.sh || failed="$$failed four-state"; \
 	tools/throughput.sh || failed="$$failed throughput"; \
+	$(MAKE) --no-print-directory views-check || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "signoff-own: failed:$$failed"; exit 1; fi; \
 	echo "signoff-own: all own checks passed"
