@@ -112,3 +112,33 @@ A second reading of the plan after RTL freeze worked three more cases through it
      - minor
      - No change. The decision beat carries the generation of each set, and the bench checks every macroblock against both. The two sets hold disjoint contexts, so each estimator uses the newest complete state of its own contexts.
      - ``contexts``: paired returns swept across the loads, with at least one macroblock whose generations come from different returns
+
+Third review
+------------
+
+A reading of the landed design after the second review found three more points. None changes what is seen at the ports in operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - Both modes held ``scan_en`` by case analysis, so the delay of its buffer tree to the SE pins and the clock gates was timed nowhere, although the change from shift to capture depends on it. The tree's fanout was a fixed 16.
+     - minor
+     - Shift mode times the tree. The specification's limits give ``scan_en`` no port budget in shift mode, and an input delay failed the early sign-off run for that reason, so ``scan_en`` is bounded like the asynchronous inputs, to 943 ps from the pin. The tree takes each level's fanout from the slew at its loads and must meet that bound (specification, section Scan).
+     - sign-off ``slack``, ``sdc`` and ``constrained`` in mode ``shift`` (r09, r10)
+   * - T2
+     - Three mutants survived the sign-off's mutant check: the front end's clock gate with its test enable inverted (22), context 33 of the 8x8 estimator loaded from every snapshot word (27), and the input stage's complete-half condition inverted (100). A test-mode bench step was proposed for the test enable.
+     - minor
+     - No bench step can catch them. Test mode opens every gate through its functional enable whatever the test enable does, the context port always sends word 8 of a load last, and the scheduler reads the complete half only with complete, when it holds the same half. With each mutant the eleven bench runs gave the RTL's port trace cycle for cycle. Mutant 100 is proved equal to the RTL at the unit's boundary. The proofs for 22 and 27 ended without an answer, so both stay listed as surviving.
+     - ``tools/mutant_equiv.sh`` (proof of 100, seen failing on a changed mutant), sign-off ``mutants`` (28 of 30, 19 of 20)
+   * - T3
+     - The sign-off's IR figure charges each memory the power of its model plus 1.5 mW, 62.0 mW for the ten, where the specification assumes 1.5 mW each (15 mW). The measured drop is therefore higher than the specification's case, not lower.
+     - none
+     - No change to the design. The README and the integration notes say how the figure is formed, and our own IR stage gives the drop with the specification's 1.5 mW.
+     - sign-off ``ir`` and ``make ir`` (r10)
