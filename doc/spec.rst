@@ -492,7 +492,7 @@ The outline is a 3:2 rectangle, long side east-west, at a starting utilization o
    * - south
      - ``rb_`` pins and the register domain, clock, reset, test and scan pins
 
-The core is sized from synthesis. With two lanes the netlist has 51,211 cells, which take 9,980 um2 once every flop is an SDFH. With the memories' 4,786 um2 (4 x 234.1 + 2 x 280.9 + 2 x 87.8 + 2 x 1,556.1) a utilization of 53% asks for 27,860 um2 of core. The width is rounded to the 0.054 um site and the height to steps of 2.16 um (8 rows of 0.27 um, which is also 45 M4 tracks, so that a memory flush with the north edge keeps its pins on track). A 3:2 core of that area is then 204.444 x 136.080 um, at 53.07%, and the die adds a margin of 2.16 um on each side, 208.764 x 140.400 um. These sizes were fixed when the RTL was frozen: a die of 208.764 x 140.400 um (29,311 um2) around a core of 204.444 x 136.080 um (27,821 um2). The floorplan takes them as settings. The RTL change made after the freeze (51,507 cells) keeps this outline at 53.21%.
+The core is sized from synthesis. With two lanes the netlist has 51,211 cells, which take 9,980 um2 once every flop is an SDFH. With the memories' 4,786 um2 (4 x 234.1 + 2 x 280.9 + 2 x 87.8 + 2 x 1,556.1) a utilization of 53% asks for 27,860 um2 of core. The width is rounded to the 0.054 um site and the height to steps of 2.16 um (8 rows of 0.27 um, which is also 45 M4 tracks, so that a memory flush with the north edge keeps its pins on track). A 3:2 core of that area is then 204.444 x 136.080 um, at 53.07%, and the die adds a margin of 2.16 um on each side, 208.764 x 140.400 um. These sizes were fixed when the RTL was frozen: a die of 208.764 x 140.400 um (29,311 um2) around a core of 204.444 x 136.080 um (27,821 um2). The floorplan takes them as settings. The RTL change made after the freeze (51,507 cells) keeps this outline at 53.21%, and 53.26% once the layout flow's floorplan stage has run its first repair (run r09).
 
 Macros get a 2 um halo and stand flush with the core edge where they touch it. The middle band gets a lower placement density, because the transpose buffers, the lanes and the level memories meet there.
 
