@@ -25,12 +25,12 @@ Views
      - gate netlist for LVS, with every cell and the supply connections
    * - ``views/tsd_slow.spef``, ``tsd_typical.spef``, ``tsd_fast.spef``
      - extracted parasitics at each corner
-   * - ``views/tsd_func.sdc``, ``views/tsd_shift.sdc``
-     - the partition's constraints by mode, with every value resolved to a number
+   * - ``views/tsd_func_slow.sdc`` and the other five of ``tsd_MODE_CORNER.sdc``
+     - the partition's constraints for each mode and corner, with every value resolved to a number
 
-The hand-off SDC files are written from ``constraints/`` with the clock tree built, in the timer that sign-off runs, with the routed netlist and parasitics at the slow corner. They read on their own, without the sign-off command's helper. Each port budget names the register that the helper picks at SS, the one nearest the mean clock arrival, as its reference pin. At TT and FF the helper picks another register, and the budgets then differ from those of ``constraints/`` by at most 1.7 ps in this layout. The files have no driving cells, because those of ``constraints/`` name the slow library, so the integrator gives the drivers of the neighbours.
+The hand-off SDC files are written from ``constraints/`` with the clock tree built, in the timer that sign-off runs, with the routed netlist and parasitics, one file for each mode and corner. They read on their own, without the sign-off command's helper. Each port budget names as its reference pin the register nearest the mean clock arrival, which the helper picks anew at each corner. One file resolved at SS was up to 4.7 ps off its source at FF, which is why there is one a corner. The files have no driving cells, because those of ``constraints/`` name the slow library, so the integrator gives the drivers of the neighbours.
 
-Each timing model is written in a session of its own, because a session with several corners gives the fast model the slow clock-to-output. The models are made from the hand-off ``tsd_func.sdc``, since a driving cell on the clock port would be counted into every arc. The platform's extraction rules hold one model, so the three SPEF files carry the same parasitics, apart from the last digit of a few hundred values.
+Each timing model is written in a session of its own, because a session with several corners gives the fast model the slow clock-to-output. The model of a corner is made from that corner's hand-off ``tsd_func`` file, since a driving cell on the clock port would be counted into every arc. The platform's extraction rules hold one model, so the three SPEF files carry the same parasitics, apart from the last digit of a few hundred values.
 
 The abstract has no shapes on M8, which carries the partition's own supply straps, so the top's M8 must stop at the partition's outline and join it on the M9 pins only.
 
@@ -43,47 +43,182 @@ Checks
 
 - The abstract is compared with the routed DEF: every signal pin on its planned edge, layer and place, the supply pins exactly on the M9 straps, M1 to M7 blocked over the whole outline and nothing blocked above M7.
 - The two netlists hold the same logic cells, and only the LVS netlist has taps, decaps, fill and supply connections.
-- Each hand-off SDC is read alone into a fresh timing session at SS, TT and FF. Its slacks must equal those of ``constraints/`` without their driving cells within 0.01 ps at SS and within 2 ps at TT and FF.
+- Each hand-off SDC is read alone into a fresh timing session at its corner. Its slacks must equal those of ``constraints/`` without their driving cells within 0.01 ps.
 - The views are read back at a top level (``tests/cases/views_top.v`` and ``views_top.sdc``) with the neighbours' share of every budget on the top's ports, and the slack of each interface at SS and FF is set beside flat timing of the block with its SPEF and its own constraints.
 
 ``make views-check-bad`` shows the first three checks failing on bad inputs in ``tests/cases/``.
 
-Clocks and resets
------------------
+Read-back
+---------
 
-- ``clk`` is the 1.06 GHz core clock (943 ps). Port budgets count from the mean arrival of ``clk`` at the port registers. The partition's insertion delay is 332 ps at the slow corner in the signed-off layout (run r08), and the top must balance its own registers to it.
-- ``reg_clk`` is the 250 MHz register clock, asynchronous to ``clk``. Only the register front end runs on it.
-- ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each is synchronized inside, so the top needs no synchronizer. A reset must be held for at least 4 cycles of its clock.
-- In scan shift both clocks run at 200 MHz, and ``scan_en`` and ``test_mode`` are 1. ``test_mode`` is 0 in operation.
+The read-back at a top level (``make views-check``) on the release layout gives these slacks in ps. "Block" is flat timing of the partition with its SPEF and its own constraints, "views" is the top with the abstract and the timing model.
 
-Port timing
------------
+.. list-table::
+   :header-rows: 1
 
-The neighbours see the following shares of the period outside the partition. The same share applies to the opposite direction of each handshake.
+   * - interface
+     - corner
+     - setup, block
+     - setup, views
+     - hold, block
+     - hold, views
+   * - macroblock
+     - SS
+     - 200.2
+     - 203.2
+     - 61.8
+     - 84.7
+   * - macroblock
+     - FF
+     - 350.3
+     - 348.3
+     - 15.6
+     - 25.9
+   * - level
+     - SS
+     - 224.7
+     - 250.6
+     - 86.2
+     - 106.0
+   * - level
+     - FF
+     - 385.6
+     - 402.9
+     - 25.1
+     - 36.0
+   * - reconstruction
+     - SS
+     - 155.4
+     - 176.4
+     - 99.5
+     - 119.8
+   * - reconstruction
+     - FF
+     - 293.0
+     - 310.3
+     - 40.3
+     - 51.8
+   * - context
+     - SS
+     - 83.0
+     - 109.0
+     - 55.9
+     - 74.5
+   * - context
+     - FF
+     - 192.0
+     - 209.5
+     - 15.2
+     - 25.6
+   * - register
+     - SS
+     - 1675.4
+     - 1671.4
+     - 32.5
+     - 37.0
+   * - register
+     - FF
+     - 1785.6
+     - 1782.5
+     - 7.7
+     - 10.9
+
+The two sides count the budgets from different clock arrivals. In the block a budget counts from the arrival at its reference register, the register nearest the mean arrival, as sign-off times it: with the 5% on-chip variation on the clock path, late for setup and early for hold, which moves it by about 15 ps either way at SS. The top's virtual clocks for the neighbours carry no variation and sit at the middle of the model's shortest and longest clock tree paths (292.9 ps at SS, 169.3 ps at FF), a few ps before the mean arrival. Both setup and hold therefore come out better at the top for the ``clk`` interfaces, except setup of the macroblock input at FF, which is 2 ps worse. The register port differs by at most 4 ps, because its tree is short. Every slack is positive on both sides.
+
+The top should balance the registers at these ports to the mean arrivals below, which the budgets assume, rather than to the model's clock tree paths.
+
+Clocks
+------
+
+The insertion delay is the mean arrival at the registers, from the clock pin, in flat timing of the release layout with its SPEF (``make views-check``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 297.7 ps
+     - 217.9 ps
+     - 173.6 ps
+   * - ``reg_clk``
+     - 168.5 ps
+     - 124.7 ps
+     - 99.2 ps
+
+- ``clk`` is the 1.06 GHz core clock (943 ps). Port budgets count from its mean arrival at the port registers. Sign-off holds the port registers of ``clk`` within 5% of the period (47 ps) of that mean at every corner.
+- ``reg_clk`` is the 250 MHz register clock, asynchronous to ``clk``. Only the register front end runs on it. The request and acknowledge cross through two-flop synchronizers, and the address, data and read data are held stable while they cross, so the top needs no relation between the two clocks. Every path between them is bounded to one ``clk`` period (943 ps) with no hold check.
+- The memories hang on the register tree, each behind a buffer of its own, within 15 ps of the mean arrival in the clock-tree stage's estimate at SS.
+
+Ports
+-----
+
+Signal pins are on M4 at the west and east edges and on M5 at the south edge. Budgets are shares of the period of the port's clock, counted from the mean clock arrival at the port registers. The minimum delays are 0, with the BUFx2_ASAP7_75t_R driver and 4 fF load that the constraints assume.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - edge
-     - share outside
+     - clock
+     - outside
+     - our side
    * - ``mb_`` from motion compensation
-     - west
-     - 45%
+     - west, clear of the input memories
+     - ``clk``
+     - 45% (424 ps)
+     - 519 ps
    * - ``lev_`` to the entropy coder
-     - east, north half
-     - 40%
-   * - ``rec_`` to the deblocking filter
-     - east, south half
-     - 50%
+     - east, upper part
+     - ``clk``
+     - 40% (377 ps)
+     - 566 ps
    * - ``ctx_`` from the entropy coder
      - east, middle
-     - 65%
+     - ``clk``
+     - 65% (613 ps)
+     - 330 ps
+   * - ``rec_`` to the deblocking filter
+     - east, lower part
+     - ``clk``
+     - 50% (472 ps)
+     - 471 ps
    * - ``rb_`` register port
+     - south, middle
+     - ``reg_clk``
+     - 50% (2000 ps)
+     - 2000 ps
+   * - ``scan_in``, ``scan_out``
      - south
-     - 50% of the register clock
+     - both, shift mode
+     - 50% of 5 ns
+     - 50% of 5 ns
+   * - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``test_mode``, ``scan_en``
+     - south, middle
+     -
+     -
+     -
 
-The context port leaves 330 ps on our side of each direction. Its flops stand at the east edge, and the entropy coder's flops must do the same on its side.
+The same share applies to the opposite direction of each handshake. The context port leaves 330 ps on our side of each direction, so its flops stand at the east edge and ``ctx_ready`` comes straight from a flop. The entropy coder's flops must stand at its edge too. Every output comes from a flop, and every input goes to a flop before any logic that fans out, except ``lev_ready`` and ``rec_ready``, which feed the output flops' enables (interface note).
+
+Power
+-----
+
+The partition is fed over its M9 straps, which run north to south. VDD and VSS alternate, each strap 1.6 um wide with 1.6 um between a VDD and a VSS strap, so each net repeats every 10.8 um, 19 straps each. The abstract has these straps as the supply pins. M8 carries the partition's own straps below them, so the top's M8 must stop at the outline.
+
+Static IR drop is at most 2% of the supply on each rail, and drops at the two levels add, so the chip's budget must leave room for both. Two figures are kept:
+
+- Sign-off's ``ir`` check charges each memory the power of its model plus 1.5 mW, where the specification assumes 1.5 mW each (15 mW for the ten). Its drop is therefore above the specification's case. The README gives its figure.
+- Our own IR stage (``make ir``) charges each memory the specification's 1.5 mW, sets every data net to 0.1 toggles a cycle and feeds the grid from the M9 straps. It gives 0.76% (5.3 mV) on VDD and 0.69% (4.9 mV) on VSS at 61.3 mW.
+
+Resets and start-up
+-------------------
+
+- ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each is synchronized inside, so the top needs no synchronizer. A reset must be held for at least 4 cycles of its clock. While its logic is in reset a port accepts nothing, and the ready outputs rise one cycle after the synchronizer releases.
+- Release both resets, then follow the software sequence below. The order of the two releases does not matter.
+- A core reset alone drops the macroblocks in flight and keeps the register domain, the configuration and every memory. A register reset alone keeps the core running, clears the enable bit and SCALE_BANK, and lets a macroblock that has started finish its input. The interface note, section Resets, gives every case.
 
 Software sequence
 -----------------
@@ -96,7 +231,15 @@ Software sequence
 
 After a register reset alone, enable is clear and SCALE_BANK is 0, and the macroblock being received is still taken to its end. Reload what the sequence above loads, then set enable.
 
-Power
------
+Test
+----
 
-The partition is fed over its M9 straps. Static IR drop inside the partition must stay within 2% of the supply on each rail, with 1.5 mW assumed for each memory. The top's own drop comes on top of that, so the chip's budget must leave room for both.
+- Full scan, 16 chains of SDFH flops, which invert at every stage. Chains 0 to 14 hold the ``clk`` domain, 1,128 or 1,129 flops each, and chain 15 holds the 81 flops of the ``reg_clk`` domain. No chain crosses clocks, so no lockup latch is needed. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and ``build/layout/scan_chains_cts.txt`` lists every chain in order.
+- ``test_mode`` opens every clock gate and takes each reset from its pin. It is 0 in operation.
+- ``scan_en`` selects the scan inputs. It is 0 in operation and 1 while the chains shift, and its tree must settle within 943 ps of the pin.
+- Shift runs at 200 MHz on both clocks, which stay asynchronous to each other.
+
+What rests on estimates
+-----------------------
+
+The memories are the kit's fake memories with typical-only timing views. Every figure that goes through a memory is an estimate: the timing of paths into and out of them, the timing models of the ports that reach them, the power and the IR drop.
