@@ -2,13 +2,13 @@
 
 Hvar-TSD is the luma transform-size decision unit of an H.264 High-profile inter encoder. For each 16x16 macroblock it forms the residual, runs both the 4x4 and the 8x8 integer transforms, quantizes, dequantizes and reconstructs both exactly, estimates the CABAC rate of both level sets from working context states, and picks the transform size and the luma coded-block pattern with the lowest Lagrangian cost. It streams the chosen levels to the entropy coder and the chosen reconstruction to the deblocking filter. It is one hardened partition on ASAP7 at 1.06 GHz (943 ps), with ten SRAM macros and two quantizer lanes.
 
-![Routed layout](doc/images/routed.png)
+![Floorplan](doc/images/floorplan.png)
 
-The routed layout of run r08: the scale memories north and south of the forward transforms, the input memories at the west edge, the level and reconstruction pairs in the centre east, the snapshot memories in the east. Fill and supply wires are not drawn.
+The placed layout, drawn by `make floorplan-image`: registers coloured by unit, logic cells dark grey, pins yellow. The input stage (red) sits in the north-west beside the input memories (orig, pred) at the west edge, and the forward transforms (orange) fill the west half round the scale memories. The quantizer lanes (yellow) and the register port's staging registers (white) meet in the middle band, the inverse transforms and reconstruction (green) fill the south-east, and the rate estimators (cyan) stand behind the level memories in the north-east, with the decision and output (blue) and the context port (magenta) at the east edge. The macroblock pins are on the west edge, the level, context and reconstruction pins on the east edge from north to south, and the register, clock, reset and scan pins on the south edge. The routed layout is in `doc/images/routed.png` (`make route-image`).
 
 ## Targets
 
-Figures from the whole sign-off run r08 (its record is in `runs/`), made on the layout that `make` builds at commit b3aa3e1, unless stated. Timing is at SS 0.63 V 100 C with 5% OCV and the specification's uncertainties, hold also at FF. Every figure that goes through a memory rests on its typical-only model and is an estimate.
+Figures from the whole sign-off run r08 (its record is in `runs/`), made on the layout of commit b3aa3e1 by the earlier flow of our own stage scripts, unless stated. The layout now runs on OpenROAD-flow-scripts (run r09), and the whole run of that layout replaces these figures once it is made. Timing is at SS 0.63 V 100 C with 5% OCV and the specification's uncertainties, hold also at FF. Every figure that goes through a memory rests on its typical-only model and is an estimate.
 
 | target | limit | measured |
 |---|---|---|
@@ -64,7 +64,7 @@ Required tools: the `signoff` command, which is the project's sign-off, and the 
 | `model/` | bit-exact reference model and the vector generator |
 | `tests/cases/` | generated bench vectors and the bad inputs of our own checks |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | restricted library, floorplan, power grid, scan, placement, clock tree, routing and views, own checks |
+| `flow/` | settings and hooks of the layout flow (OpenROAD-flow-scripts), restricted library, scan, views, pictures, own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs, records, recorded sign-off figures |
 | `tools/` | everything specific to the tools: synthesis script, command lines, tool README |
