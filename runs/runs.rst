@@ -96,3 +96,13 @@ One row a run that decided something. Timing is at the slow corner in mode ``fun
      - 0 (router)
      - 0 router, 0 deck
      - die 29,311, cells 11,145
+   * - r09 flow move
+     - bb85d1e
+     - GDS, sign-off ``--only slack,electrical,clocks`` (3 passed)
+     - 59,191 without fill, taps or memories
+     - +21.8 (SS)
+     - 0
+     - +8.9 (FF)
+     - 31 gcell edges one track over the adjusted capacity, none over the real one
+     - 0 router
+     - die 29,311
