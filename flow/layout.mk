@@ -37,7 +37,7 @@ IR_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) $(L
 
 # FLOORPLAN
 # The flow copies the handed-in netlist and constraints, then builds the floorplan from them.
-build/stamps/floorplan.sha: $(SYNTH_NETLIST_FILES) $(RESTRICTED_LIB_DIR)/summary.txt FORCE
+build/stamps/floorplan.sha: $(SYNTH_NETLIST) $(LIB_DIR)/summary.txt FORCE
 	@$(STAMP) $@ --text '$(FLOW_MAKE)' $(FLOORPLAN_INPUTS)
 
 $(LAYOUT_DIR)/2_floorplan.odb: build/stamps/floorplan.sha
