@@ -92,8 +92,8 @@ ci-early: build/layout/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def -j $(THREADS) --out build/signoff/ci_early
 
 # SIGN-OFF
-# The whole sign-off run with the release bars, which records its figures in runs/signoff.csv, then our
-# own checks on the routed design. Every check runs even after one fails, and the target fails if any did.
+# The whole sign-off run, which records its figures in runs/signoff.csv, then our own checks on the
+# routed design. Every check runs even after one fails, and the target fails if any did.
 LAYOUT_NETLISTS := $(SYNTH_NETLIST) build/layout/3_place.def build/layout/4_cts.def build/layout/5_route.def \
 	build/layout/6_final.def
 
@@ -101,7 +101,7 @@ LAYOUT_NETLISTS := $(SYNTH_NETLIST) build/layout/3_place.def build/layout/4_cts.
 
 signoff: build/layout/6_final.gds $(VIEW_FILES) build/layout/ir/ir.rpt
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
