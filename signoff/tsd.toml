@@ -54,6 +54,13 @@ modes = ["shift"]
 reason = "in test mode the synchronizers are bypassed so that the resets are controlled from the pins, and the pins are held while the chains shift"
 
 [[crossing]]
+scheme = "other"
+from = ["mb_valid", "mb_first", "mb_orig", "mb_pred", "mb_header", "lev_ready", "rec_ready", "ctx_valid", "ctx_data",
+    "rb_req", "rb_we", "rb_addr", "rb_wdata"]
+modes = ["shift"]
+reason = "the functional interfaces are idle while the chains shift, so shift mode gives their inputs no clock and bounds them to one func core period, and they reach only the flops and clock gates that take them in function mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request"]
 reason = "register request from reg_clk into clk, four-phase handshake"
