@@ -51,7 +51,7 @@ Checks
 Read-back
 ---------
 
-The read-back at a top level (``make views-check``) on the release layout gives these slacks in ps. "Block" is flat timing of the partition with its SPEF and its own constraints, "views" is the top with the abstract and the timing model.
+The read-back at a top level (``make views-check``) on the layout of release 1.0 gives these slacks in ps. "Block" is flat timing of the partition with its SPEF and its own constraints, "views" is the top with the abstract and the timing model.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ The top should balance the registers at these ports to the mean arrivals below, 
 Clocks
 ------
 
-The insertion delay is the mean arrival at the registers, from the clock pin, in flat timing of the release layout with its SPEF (``make views-check``):
+The insertion delay is the mean arrival at the registers, from the clock pin, as sign-off measured it on release 1.0 (run r10):
 
 .. list-table::
    :header-rows: 1
@@ -140,15 +140,15 @@ The insertion delay is the mean arrival at the registers, from the clock pin, in
      - TT
      - FF
    * - ``clk``
-     - 297.7 ps
-     - 217.9 ps
-     - 173.6 ps
+     - 296.2 ps
+     - 217.8 ps
+     - 173.4 ps
    * - ``reg_clk``
-     - 168.5 ps
-     - 124.7 ps
-     - 99.2 ps
+     - 169.4 ps
+     - 125.6 ps
+     - 100.4 ps
 
-- ``clk`` is the 1.06 GHz core clock (943 ps). Port budgets count from its mean arrival at the port registers. Sign-off holds the port registers of ``clk`` within 5% of the period (47 ps) of that mean at every corner.
+- ``clk`` is the 1.06 GHz core clock (943 ps). Port budgets count from its mean arrival at the port registers. The 333 port registers of ``clk`` lie within 11.2 ps of that mean at SS, 10.7 ps at TT and 10.1 ps at FF in run r10, against the 5% of the period (47 ps) that sign-off allows, and the 77 of ``reg_clk`` within 4.5 ps. The skew over all registers is 28 ps at SS.
 - ``reg_clk`` is the 250 MHz register clock, asynchronous to ``clk``. Only the register front end runs on it. The request and acknowledge cross through two-flop synchronizers, and the address, data and read data are held stable while they cross, so the top needs no relation between the two clocks. Every path between them is bounded to one ``clk`` period (943 ps) with no hold check.
 - The memories hang on the register tree, each behind a buffer of its own, within 15 ps of the mean arrival in the clock-tree stage's estimate at SS.
 
@@ -210,8 +210,10 @@ The partition is fed over its M9 straps, which run north to south. VDD and VSS a
 
 Static IR drop is at most 2% of the supply on each rail, and drops at the two levels add, so the chip's budget must leave room for both. Two figures are kept:
 
-- Sign-off's ``ir`` check charges each memory the power of its model plus 1.5 mW, where the specification assumes 1.5 mW each (15 mW for the ten). Its drop is therefore above the specification's case. The README gives its figure.
+- Sign-off's ``ir`` check charges each memory the power of its model plus 1.5 mW, where the specification assumes 1.5 mW each (15 mW for the ten). Its drop is therefore above the specification's case: 1.75% (12.2 mV) on VDD and 1.73% on VSS at 75.1 mW, of which 62.0 mW in the memories, worst at ``u_snap4_ram`` (run r10).
 - Our own IR stage (``make ir``) charges each memory the specification's 1.5 mW, sets every data net to 0.1 toggles a cycle and feeds the grid from the M9 straps. It gives 0.76% (5.3 mV) on VDD and 0.69% (4.9 mV) on VSS at 61.3 mW.
+
+The partition therefore takes 0.76% of the 2% with the specification's memory power, or 1.75% with sign-off's, and the top's own drop must stay within the rest.
 
 Resets and start-up
 -------------------

@@ -431,7 +431,7 @@ Scan
 
 Every flop becomes an SDFH scan flop (LVT, QN only, so chains invert). The swap is made after the floorplan and the chains are stitched by placement after the first global placement. Once the clock tree is built, the chains of each clock are cut again from one walk over the leaves of the tree, so that the flops on one leaf clock net follow each other. Each chain keeps its length, its end flop and its ports. A hop between flops on different leaves sees the skew between them, and at the fast corner most such hops needed a hold buffer. There are 16 chains. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``reg_clk`` domain, so no chain crosses clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` tied low and are rewired by the layout. In shift mode ``test_mode`` is 1, both clocks run at 5 ns, and the two domains are asynchronous.
 
-``scan_en`` falls before a capture edge and rises after it, so shift mode times the delay of its tree to the SE pins and the clock gates. The specification gives ``scan_en`` no budget at either shift clock, so it is bounded like the asynchronous inputs, to one func core period (943 ps) from the pin with no hold check. The functional paths are then timed at 5 ns in shift mode too. The tree is built when the chains are stitched. Sinks are grouped by location, and groups are buffered again until a root buffer drives the rest from their centre. Each level takes the largest fanout of 48, 32, 24, 16, 12, 8 and 4 whose nets keep every input they drive, the inputs of the tree's own buffers included, within 160 ps of slew at the slow corner (half the library's limit of 320 ps, which leaves room for the routed wires), and the tree must meet its bound in shift mode. Timing repair leaves the tree alone, because ``scan_en`` is a constant in function mode.
+``scan_en`` falls before a capture edge and rises after it, so shift mode times the delay of its tree to the SE pins and the clock gates. The specification's limits give ``scan_en`` no budget at either shift clock, so it is bounded like the asynchronous inputs, to one func core period (943 ps) from the pin with no hold check. The functional paths are then timed at 5 ns in shift mode too. The tree is built when the chains are stitched. Sinks are grouped by location, and groups are buffered again until a root buffer drives the rest from their centre. Each level takes the largest fanout of 48, 32, 24, 16, 12, 8 and 4 whose nets keep every input they drive, the inputs of the tree's own buffers included, within 160 ps of slew at the slow corner (half the library's limit of 320 ps, which leaves room for the routed wires), and the tree must meet its bound in shift mode. Timing repair leaves the tree alone, because ``scan_en`` is a constant in function mode.
 
 Timing budget
 -------------

@@ -106,3 +106,13 @@ One row a run that decided something. Timing is at the slow corner in mode ``fun
      - 31 gcell edges one track over the adjusted capacity, none over the real one
      - 0 router
      - die 29,311
+   * - r10 release 1.0
+     - 1387770
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - 59,495 without fill, taps or memories (51,507 synthesis)
+     - +24.7 (SS)
+     - 0
+     - +8.5 (FF)
+     - 31 gcell edges one track over the adjusted capacity, none over the real one
+     - 0 router, 0 deck
+     - die 29,310, cells 11,005
