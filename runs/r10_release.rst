@@ -67,4 +67,7 @@ The ``scan_en`` tree reaches its latest pin, the test enable of a clock gate, 42
 
 The drop of 1.75% is where sign-off charges each memory the power of its model plus 1.5 mW (62.0 mW for the ten), and it lies at ``u_snap4_ram``. With the specification's 1.5 mW a memory, our own IR stage gives 0.76% on VDD and 0.69% on VSS.
 
-Sign-off's audit of shift mode now walks the functional paths too, so the ``clocks`` check took about 29 minutes in the whole run and the early run in CI about 10. CI passed on a fresh clone of d4166ae in 17 minutes. A run with ``--release``, which compares the figures with this record, was not made.
+Sign-off's audit of shift mode now walks the functional paths too, so the ``clocks`` check took about 29 minutes in the whole run and the early run in CI about 10. CI passed on a fresh clone of d4166ae in 17 minutes. A run with ``--release`` on the same layout at commit dbe8158, which applies the release bars and compares the figures with this record, gives::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

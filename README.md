@@ -31,7 +31,7 @@ Release 1.0 is commit 1387770. The figures come from its whole sign-off run r10 
 
 ## Status
 
-The whole sign-off run r10 of release 1.0 gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable). Our own checks (`make signoff-own`: cell list on every netlist, SLVT share, floorplan and scan targets, scan shift simulation, equivalence of the final netlist, four-state reset run, throughput at 2 and 8 lanes, and the hand-off views with their read-back) all pass on the same layout. The commits after 1387770 change only documents and the recorded figures.
+The whole sign-off run r10 of release 1.0 gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable). Our own checks (`make signoff-own`: cell list on every netlist, SLVT share, floorplan and scan targets, scan shift simulation, equivalence of the final netlist, four-state reset run, throughput at 2 and 8 lanes, and the hand-off views with their read-back) all pass on the same layout. The commits after 1387770 change only documents and the recorded figures, and a run with the release bars on that layout, which compares the figures with the record, also gives SIGNOFF PASS (29 passed).
 
 The layout runs the stages of OpenROAD-flow-scripts from its own Makefile, with the block's floorplan, scan, power grid, clock-tree, repair and ECO steps as hooks (specification, section Layout flow; run r09). Shift mode times the `scan_en` tree, and the tree's fanout follows the slew at its loads. `make views` writes the hand-off views, and `make views-check` reads them back at a top level (integration notes).
 
@@ -57,7 +57,7 @@ It runs the model's tests; the sign-off command's lock, design, bench, mutant an
 
 `make views views-check` writes the hand-off views from the routed layout and checks them, reading them back at a top level as the integration notes describe.
 
-Required tools: the `signoff` command, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` lists with their versions. The flow reads the ASAP7 platform of OpenROAD-flow-scripts in place. `build/` holds every generated file and can be a link to another disk.
+Required tools: the `signoff` command, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` lists with their versions. The layout runs OpenROAD-flow-scripts from `$FLOW_HOME` and reads its ASAP7 platform in place. `build/` holds every generated file and can be a link to another disk.
 
 ## Repository
 
