@@ -8,11 +8,13 @@ PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 
 limit=320
 lanes_list="2 8"
+source_dir=.
 while [ $# -gt 0 ]; do
   case $1 in
     --limit) limit=$2; shift 2 ;;
     --lanes) lanes_list=$2; shift 2 ;;
-    *) echo "usage: $0 [--limit CYCLES] [--lanes \"2 8\"]" >&2; exit 2 ;;
+    --source) source_dir=$2; shift 2 ;;
+    *) echo "usage: $0 [--limit CYCLES] [--lanes \"2 8\"] [--source FOLDER]" >&2; exit 2 ;;
   esac
 done
 
@@ -31,9 +33,9 @@ for lanes in $lanes_list; do
   mkdir -p "$folder/rtl"
 
   # RTL COPY
-  cp rtl/*.sv "$folder/rtl/"
+  cp "$source_dir"/rtl/*.sv "$folder/rtl/"
   sed -E -i "s/^(\s*parameter int QUANT_LANES = )[0-9]+/\1$lanes/" "$folder/rtl/tsd.sv"
-  changed=$(diff rtl/tsd.sv "$folder/rtl/tsd.sv" | grep -c '^>')
+  changed=$(diff "$source_dir/rtl/tsd.sv" "$folder/rtl/tsd.sv" | grep -c '^>')
   if ! grep -Eq "^\s*parameter int QUANT_LANES = $lanes\b" "$folder/rtl/tsd.sv" || [ "$changed" -gt 1 ]; then
     echo "throughput: could not set QUANT_LANES to $lanes in a copy of rtl/tsd.sv" >&2
     exit 1
@@ -41,7 +43,8 @@ for lanes in $lanes_list; do
 
   # BUILD
   if ! timeout 1800 "$POPPY" verilate --binary --timing -j "$THREADS" --top-module tsd_tb \
-      --Mdir "$folder/obj" tb/tsd_tb.sv tb/macros/*.sv "$folder"/rtl/*.sv build/throughput/cells_L.v \
+      --Mdir "$folder/obj" "$source_dir/tb/tsd_tb.sv" "$source_dir"/tb/macros/*.sv "$folder"/rtl/*.sv \
+      build/throughput/cells_L.v \
       > "$folder/build.log" 2>&1; then
     tail -n 20 "$folder/build.log"
     echo "throughput: the bench did not build at $lanes lanes" >&2
@@ -49,8 +52,9 @@ for lanes in $lanes_list; do
   fi
 
   # WORKLOAD RUN
-  # The bench reads its vectors from tests/cases, so it runs from the checkout.
-  timeout 900 "$folder/obj/Vtsd_tb" +test=workload +case=workload +lanes="$lanes" > "$folder/run.log" 2>&1
+  # The bench reads its vectors from tests/cases, so it runs from the source folder.
+  (cd "$source_dir" && timeout 900 "$OLDPWD/$folder/obj/Vtsd_tb" +test=workload +case=workload +lanes="$lanes") \
+    > "$folder/run.log" 2>&1
   status=$?
   cycles=$(sed -nE 's/^FIGURE cycles_per_mb ([0-9]+)$/\1/p' "$folder/run.log" | tail -n 1)
   if [ $status -eq 0 ] && grep -qx 'BENCH PASS' "$folder/run.log" && ! grep -q 'BENCH FAIL' "$folder/run.log"; then
