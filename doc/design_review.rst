@@ -142,3 +142,48 @@ A reading of the landed design after the second review found three more points. 
      - none
      - No change to the design. The README and the integration notes say how the figure is formed, and our own IR stage gives the drop with the specification's 1.5 mW.
      - sign-off ``ir`` and ``make ir`` (r10)
+
+ECO 1 review
+------------
+
+The plan for the transform-size bias (TSIZE_BIAS, specification section Decision) was read against the released specification, the interface note and the routed release 1.0 before any change was made. Two findings are serious and four minor. Each was answered in the plan before the patches were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - Stitching the 16 new flops into one ``clk`` chain makes it 16 flops longer than the others, and the scan target check requires the 15 ``clk`` chains within one flop of each other.
+     - serious
+     - The new flops join the walk over the clock leaves that the clock-tree stage made, and the 15 chains are cut again along it. Only scan-in connections at the moved cut points change, and each chain keeps its end flop.
+     - floorplan and scan target check and scan shift simulation on the ECO layout
+   * - E2
+     - The nearest clock leaves to the new adder belong to the decision unit's clock gate, which is closed while the unit is idle. A write between pictures, or a register reset while idle, would then not reach the flops although ``rb_ack`` rises.
+     - serious
+     - The flops sit in the register unit beside CONTROL and SCALE_BANK, on their ungated leaves of ``clk``.
+     - ``bias`` bench run: a write with the unit idle, then a picture. Equivalence of the ECO netlist with the patched RTL.
+   * - E3
+     - The released register run probes 0x010 as an unmapped address and expects 0, so it fails on the changed design.
+     - minor
+     - The bench patch takes 0x010 out of the unmapped probes and reads the register back instead.
+     - ``registers`` run of the patched bench
+   * - E4
+     - The released bench already has a near-threshold run, and changes to the release's own bench are not part of the ECO patch.
+     - minor
+     - The ECO patch extends the near-threshold run with the bias. The release bench's blind spot for a wrong 8x8 context load is tried on its own, with a changed copy against the whole bench.
+     - ``thresholds`` run of the patched bench, and the context-load probe on the release bench
+   * - E5
+     - Timing repair on the routed database may resize or move cells of release 1.0, which breaks the frozen placement and a goal of no moved cells.
+     - minor
+     - Every release 1.0 instance is dont_touch during the ECO's repair, and every one is locked while the new cells are legalized.
+     - sign-off ``frozen`` (placement) and the ``cells_moved`` goal
+   * - E6
+     - Between pictures up to three macroblocks can still be in flight, and they take a new value written then.
+     - minor
+     - The interface note gives the exact switch: clear enable, wait for STATUS bit 1, write TSIZE_BIAS, set enable.
+     - ``bias`` bench run: a write in mid-traffic, each macroblock checked against either value
