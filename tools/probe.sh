@@ -6,32 +6,26 @@ POPPY=${POPPY:-poppy}
 THREADS=${THREADS:-4}
 PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}
 
-changed=${1:-tests/cases/probes/tsd_rate8_ctx31_word8.sv}
-if [ $# -gt 1 ] || [ ! -f "$changed" ]; then
-  echo "usage: $0 [CHANGED_COPY.sv]" >&2
+change=${1:-tests/cases/probes/ctx31_word8.patch}
+if [ $# -gt 1 ] || [ ! -f "$change" ]; then
+  echo "usage: $0 [CHANGE.patch]" >&2
   exit 2
 fi
 
 # CHANGED COPY
-# The copy must replace a file of rtl/ and differ from it in exactly one line, so that a change to the
-# RTL cannot leave a stale copy probing something else.
-module=$(sed -nE 's/^module ([A-Za-z0-9_]+).*/\1/p' "$changed" | head -n 1)
-original=rtl/$module.sv
-if [ -z "$module" ] || [ ! -f "$original" ]; then
-  echo "probe: $changed names no module of rtl/" >&2
-  exit 2
-fi
-removed=$(diff "$original" "$changed" | grep -c '^<')
-added=$(diff "$original" "$changed" | grep -c '^>')
+# The patch must change exactly one line of rtl/, so that a change to the RTL cannot leave a stale
+# patch probing something else.
+removed=$(grep -c '^-[^-]' "$change")
+added=$(grep -c '^+[^+]' "$change")
 if [ "$removed" -ne 1 ] || [ "$added" -ne 1 ]; then
-  echo "probe: $changed differs from $original in $removed removed and $added added lines, not one" >&2
+  echo "probe: $change removes $removed and adds $added lines, not one" >&2
   exit 2
 fi
-diff "$original" "$changed"
+grep -E '^[-+][^-+]' "$change"
 
 # CLOCK GATE MODEL
 # The kit has RVT models only, so the file is renamed for the LVT clock gate of the RTL.
-folder=build/probe/$(basename "$changed" .sv)
+folder=build/probe/$(basename "$change" .patch)
 rm -rf "$folder"
 mkdir -p "$folder/original/rtl" "$folder/changed/rtl"
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$PLATFORM_DIR/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
@@ -40,7 +34,10 @@ sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$PLATFORM_DIR/verilog/stdcell/asap7sc7p5t
 # BUILDS
 cp rtl/*.sv "$folder/original/rtl/"
 cp rtl/*.sv "$folder/changed/rtl/"
-cp "$changed" "$folder/changed/$original"
+if ! patch -d "$folder/changed" -p1 -s --no-backup-if-mismatch < "$change"; then
+  echo "probe: $change does not apply to rtl/" >&2
+  exit 2
+fi
 for side in original changed; do
   if ! timeout 1800 "$POPPY" verilate --binary --timing -j "$THREADS" --top-module tsd_tb \
       --Mdir "$folder/$side/obj" tb/tsd_tb.sv tb/macros/*.sv "$folder/$side"/rtl/*.sv "$folder/cells_L.v" \
@@ -109,7 +106,7 @@ if [ $control_failed -ne 0 ] || [ $unjudged -ne 0 ]; then
   exit 2
 fi
 if [ $caught -eq 0 ]; then
-  echo "PROBE SURVIVED: every run passes with $changed"
+  echo "PROBE SURVIVED: every run passes with $change"
   exit 1
 fi
-echo "PROBE CAUGHT: $caught of ${#runs[@]} runs fail with $changed"
+echo "PROBE CAUGHT: $caught of ${#runs[@]} runs fail with $change"
