@@ -38,6 +38,7 @@ BANNED_CASE := tests/cases/banned_cell.v
 
 -include flow/layout.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 .PHONY: lib synth equiv-synth equiv-layout check-cells slvt check-banned
 
@@ -77,7 +78,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-function ci-flow ci-early
 
-ci: ci-model ci-function check-banned check-targets-bad ci-flow ci-early
+ci: ci-model ci-function check-banned check-targets-bad ci-flow ci-early eco-ci eco-derive-bad
 	@echo "ci: all steps passed"
 
 ci-model:
@@ -92,17 +93,20 @@ ci-early: build/layout/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def -j $(THREADS) --out build/signoff/ci_early
 
 # SIGN-OFF
-# The whole sign-off run, which records its figures in runs/signoff.csv, then our own checks on the
-# routed design. Every check runs even after one fails, and the target fails if any did.
+# The whole sign-off run of each configuration, release 1.0 and ECO 1, which records its figures in
+# runs/signoff.csv, each followed by our own checks on its routed design. Every check runs even after
+# one fails, and the target fails if any did.
 LAYOUT_NETLISTS := $(SYNTH_NETLIST) build/layout/3_place.def build/layout/4_cts.def build/layout/5_route.def \
 	build/layout/6_final.def
 
 .PHONY: signoff signoff-own
 
-signoff: build/layout/6_final.gds $(VIEW_FILES) build/layout/ir/ir.rpt
+signoff: build/layout/6_final.gds $(VIEW_FILES) build/layout/ir/ir.rpt eco-views eco-ir
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-own || status=1; \
 	exit $$status
 
 signoff-own: build/layout/6_final.gds

@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import os
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Point a design description at a copy of the sources.")
+    parser.add_argument("design", help="design.json of the copy")
+    parser.add_argument("--root", required=True, help="folder of the copy, relative to the project's root")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+
+    def moved(path):
+        result = os.path.join(args.root, path)
+        if not os.path.exists(result):
+            sys.exit(f"relocate_design: {result} does not exist")
+        return result
+
+    # SOURCES AND BENCH
+    # Flow settings and constraints are the release's and stay where they are.
+    design["files"] = [moved(path) for path in design["files"]]
+    design["inc"] = [moved(path) for path in design["inc"]]
+    for key in ("spec", "model"):
+        design[key] = moved(design[key])
+    bench = design["bench"]
+    for key in ("files", "inc", "data"):
+        bench[key] = [moved(path) for path in bench[key]]
+
+    # The bench runs from the project's root and takes its case folder from a plus argument.
+    cases = moved("tests/cases")
+    bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
+
+    with open(args.output, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main()
