@@ -82,9 +82,10 @@ $(ECO_LAYOUT_DIR)/6_1_fill.odb: build/stamps/eco_layout.sha
 
 $(ECO_LAYOUT_DIR)/scan_chains_cts.txt: $(ECO_LAYOUT_DIR)/6_1_fill.odb
 
+# The flow's own copy of the constraints would take them from its route stage, which the ECO has not run.
 $(ECO_LAYOUT_DIR)/6_final.odb: $(ECO_LAYOUT_DIR)/6_1_fill.odb
-	$(ECO_FLOW_MAKE) do-6_final.sdc do-6_report > $(ECO_LAYOUT_DIR)/6_final.log 2>&1 \
-	  || { tail -30 $(ECO_LAYOUT_DIR)/6_final.log; exit 1; }
+	$(ECO_FLOW_MAKE) do-6_report > $(ECO_LAYOUT_DIR)/6_final.log 2>&1 || { tail -30 $(ECO_LAYOUT_DIR)/6_final.log; exit 1; }
+	cp $(ECO_LAYOUT_DIR)/6_1_fill.sdc $(ECO_LAYOUT_DIR)/6_final.sdc
 
 $(ECO_LAYOUT_DIR)/6_final.def $(ECO_LAYOUT_DIR)/6_final.v $(ECO_LAYOUT_DIR)/6_final.spef: $(ECO_LAYOUT_DIR)/6_final.odb
 
