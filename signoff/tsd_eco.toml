@@ -10,7 +10,7 @@ gds = "build/eco/layout/6_final.gds"
 
 # RELEASE 1.0 DATABASE
 [frozen]
-start = "build/layout/6_final.odb"
+start = "build/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the transform-size bias goes in as a functional ECO on the routed release 1.0 database, which adds cells and moves none"
 
