@@ -15,7 +15,7 @@ ECO_SIGNOFF_CONFIG := signoff/tsd_eco.toml
 include tools/eco_tools.mk
 
 .PHONY: eco-src eco-synth eco-change eco-layout eco-views eco-views-check eco-ir eco-signoff-own eco-ci \
-  eco-derive-bad
+  eco-derive-bad eco-image
 
 # PATCHED COPY
 # The cases of the changed bench are generated again by the changed model.
@@ -93,6 +93,17 @@ $(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_LAYOUT_DIR)/6_final.odb
 	$(ECO_FLOW_MAKE) do-gds > $(ECO_LAYOUT_DIR)/6_final_gds.log 2>&1 || { tail -30 $(ECO_LAYOUT_DIR)/6_final_gds.log; exit 1; }
 
 eco-layout: $(ECO_LAYOUT_DIR)/6_final.gds
+
+# PICTURE
+# The ECO's cells, marked larger than they are, on the routed layout, with the release cells left dead.
+ECO_IMAGE_CMD = $(or $(PYTHON_EXE),python3) eco/eco_image.py --release-def build/layout/6_final.def \
+  --eco-def $(ECO_LAYOUT_DIR)/6_final.def --change $(ECO_CHANGE) \
+  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) --output $(ECO_LAYOUT_DIR)/eco.png
+
+$(ECO_LAYOUT_DIR)/eco.png: $(ECO_LAYOUT_DIR)/6_final.def eco/eco_image.py
+	$(ECO_IMAGE_CMD)
+
+eco-image: $(ECO_LAYOUT_DIR)/eco.png
 
 # IR DROP
 $(ECO_LAYOUT_DIR)/ir/ir.rpt: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/6_final.spef flow/ir.tcl flow/config.mk
