@@ -116,3 +116,13 @@ One row a run that decided something. Timing is at the slow corner in mode ``fun
      - 31 gcell edges one track over the adjusted capacity, none over the real one
      - 0 router, 0 deck
      - die 29,310, cells 11,005
+   * - r11 ECO 1, release 1.1
+     - 5edd884
+     - ECO stage on the routed release database to GDS, whole sign-off run of both configurations, SIGNOFF PASS for both
+     - 59,823 without fill, taps or memories (328 added, 0 moved; 51,552 synthesis)
+     - +24.6 (SS)
+     - 0
+     - +8.4 (FF)
+     - incremental global route of 903 nets
+     - 0 router, 0 deck
+     - die 29,310, cells 11,051

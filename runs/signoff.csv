@@ -13,3 +13,17 @@ tsd,setup_slack_ns,0.02474
 tsd,synth_cells,51507
 tsd,timed_endpoints,88831
 tsd,wire_length_um,468700
+tsd-eco1,bench_cycles_per_mb,303
+tsd-eco1,cell_area_um2,11051.3
+tsd-eco1,core_area_um2,27820.7
+tsd-eco1,die_area_um2,29310.5
+tsd-eco1,excepted_endpoints,40608
+tsd-eco1,exceptions,25
+tsd-eco1,hold_slack_ns,0.008449
+tsd-eco1,max_delays_ns,0.943
+tsd-eco1,period_ns,0.943
+tsd-eco1,power_mw,75.1281
+tsd-eco1,setup_slack_ns,0.024597
+tsd-eco1,synth_cells,51552
+tsd-eco1,timed_endpoints,88912
+tsd-eco1,wire_length_um,475018

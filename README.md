@@ -2,9 +2,18 @@
 
 Hvar-TSD is the luma transform-size decision unit of an H.264 High-profile inter encoder. For each 16x16 macroblock it forms the residual, runs both the 4x4 and the 8x8 integer transforms, quantizes, dequantizes and reconstructs both exactly, estimates the CABAC rate of both level sets from working context states, and picks the transform size and the luma coded-block pattern with the lowest Lagrangian cost. It streams the chosen levels to the entropy coder and the chosen reconstruction to the deblocking filter. It is one hardened partition on ASAP7 at 1.06 GHz (943 ps), with ten SRAM macros and two quantizer lanes.
 
+Release 1.1 adds the TSIZE_BIAS register, which leans the size choice towards one size per stream (`J8 + b < J4`), as a functional ECO on the routed database of release 1.0. The release 1.0 sources, scripts and database stay as they were, and `eco/` holds the change as patches and ECO scripts.
+
 ![Floorplan](doc/images/floorplan.png)
 
 The placed layout, drawn by `make floorplan-image`: registers coloured by unit, logic cells dark grey, pins yellow. The input stage (red) sits in the north-west beside the input memories (orig, pred) at the west edge, and the forward transforms (orange) fill the west half round the scale memories. The quantizer lanes (yellow) and the register port's staging registers (white) meet in the middle band, the inverse transforms and reconstruction (green) fill the south-east, and the rate estimators (cyan) stand behind the level memories in the north-east, with the decision and output (blue) and the context port (magenta) at the east edge. The macroblock pins are on the west edge, the level, context and reconstruction pins on the east edge from north to south, and the register, clock, reset and scan pins on the south edge. The routed layout is in `doc/images/routed.png` (`make route-image`).
+
+## Releases
+
+| release | commit | what | sign-off run | verdict |
+|---|---|---|---|---|
+| 1.0 | 1387770 (tag v1.0) | the design as specified | r10, `signoff/tsd.toml` | SIGNOFF PASS |
+| 1.1 | 5edd884 (tag v1.1) | 1.0 with ECO 1, the transform-size bias (TSIZE_BIAS at 0x010), on the routed 1.0 database | r11, `signoff/tsd.toml` and `signoff/tsd_eco.toml` | SIGNOFF PASS for both |
 
 ## Targets
 
@@ -29,9 +38,32 @@ Release 1.0 is commit 1387770. The figures come from its whole sign-off run r10 
 | coverage | 90% lines and branches | 99.85% lines, 99.60% branches |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 |
 
+### Release 1.1
+
+The ECO's own sign-off (`signoff/tsd_eco.toml`) includes the same locked limits and holds the ECO's layout to the release's final DEF in its frozen table (ports, pins, pin order, outline and placement). Figures from run r11 (record in `runs/`). Every other figure of the table above is within 2 ps or 2% of release 1.0's.
+
+| target | limit | measured (r11) |
+|---|---|---|
+| frozen ports, pins, pin order, outline, placement | unchanged since release 1.0 | unchanged; 0 cells moved, removed or resized |
+| cells added (goal) | at most 600, twice the planned 300 | 328 (305 logic cells and 16 flops from the netlist change, 7 repair buffers) |
+| nets rerouted | | 903 |
+| setup, `func`, SS | slack at least 0 | +24.6 ps (+156.0 ps at TT, +194.7 ps at FF) |
+| hold, `func`, FF | slack at least 0 | +8.4 ps |
+| setup and hold, `shift` | slack at least 0 | setup +171.8 ps at SS (the register port's address into `read_data`, against its 943 ps bound), hold +9.0 ps at FF |
+| placed instances | about 50,000 | 59,823 (51,552 at synthesis) |
+| equivalence | final netlist equal to the patched RTL | proved by sign-off and by our own run |
+| scan | 15 `clk` chains within one flop | 1,129 to 1,130 flops, 61 scan inputs moved, shift simulation passes |
+| router, DRC, LVS | clean | 0 router violations, DRC and LVS pass |
+
+![ECO 1](doc/images/eco1.png)
+
+ECO 1 on the routed layout, drawn by `make eco-image`: added cells red and the 16 new flops yellow, both drawn larger than they are, release cells left without loads orange, other cells dark grey. The change sits in the north half of the middle band, between the register unit, whose ungated leaves take the new flops, and the registers of the decision unit to the east.
+
 ## Status
 
 The whole sign-off run r10 of release 1.0 gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable). Our own checks (`make signoff-own`: cell list on every netlist, SLVT share, floorplan and scan targets, scan shift simulation, equivalence of the final netlist, four-state reset run, throughput at 2 and 8 lanes, and the hand-off views with their read-back) all pass on the same layout. The commits after 1387770 change only documents and the recorded figures, and a run with the release bars on that layout, which compares the figures with the record, also gives SIGNOFF PASS (29 passed).
+
+Release 1.1 is commit 5edd884. In run r11, in a build folder that started empty, `make` rebuilt the release 1.0 layout with the same DEF checksum and the ECO on it, and `make signoff` gave SIGNOFF PASS for both configurations: 28 checks passed for `signoff/tsd.toml` (frozen, antenna, rebuilt, levels, faults and record not applicable) and 29 passed for `signoff/tsd_eco.toml`, frozen and goals included (antenna, rebuilt, levels, faults and record not applicable). Our own checks passed on both layouts (`make signoff-own`, `make eco-signoff-own`). The commits after 5edd884 add documents, the ECO picture with its script and rule, and the figures that the run recorded.
 
 The layout runs the stages of OpenROAD-flow-scripts from its own Makefile, with the block's floorplan, scan, power grid, clock-tree, repair and ECO steps as hooks (specification, section Layout flow; run r09). Shift mode times the `scan_en` tree, and the tree's fanout follows the slew at its loads. `make views` writes the hand-off views, and `make views-check` reads them back at a top level (integration notes).
 
@@ -39,11 +71,17 @@ Open or weak:
 - The placed count is 59,495, about 19% above the planned 50,000, at the smallest lane count. Most of it is the transpose and reordering buffers of the 8x8 transforms and 3,623 hold buffers. The design was neither padded nor cut.
 - The specification's limits give `scan_en` no budget in shift mode, so it is bounded like the asynchronous inputs, to 943 ps from the pin with no hold check, rather than by an input delay of its own.
 - Two mutants survive that change nothing seen at the ports, as far as we can tell: a clock gate's test enable and a context that is reloaded before it is used. Their equivalence proofs ended without an answer (`tools/mutant_equiv.sh`). A third, a half that the input stage already holds, is proved equal at the unit's boundary, but sign-off still counts it as surviving.
-- The bench sees a wrong 8x8 context load only when it changes a decision: a changed copy that reloaded context 31 from the wrong word passed the workload run.
+- A changed copy that loads 8x8 context 31 from the wrong snapshot word passes the workload run, but the contexts and thresholds runs catch it (`tools/probe.sh`, run r11). A wrong load that never changes a decision stays unseen, as it changes nothing at the ports.
 - Hold at FF has +8.5 ps of slack, on the register port's input `rb_we`.
 - Global routing ended with 31 gcell edges one track over the adjusted capacity, none over the real one, near the south scan pins. Detailed routing is clean.
 - The memories' figures (power, IR drop, timing through them) rest on the kit's fake memory views, and sign-off's drop charges them more than the specification assumes.
-- `duplicates` still shows much of the walk of `tsd_rate4` repeated in `tsd_rate8`, and port lists repeated in the bench and the test wrappers.
+- ECO 1 leaves 182 release cells without loads (mostly the old read-data slices, which the new ones replace) and nine release hold buffers that fed moved scan inputs, since no release cell may be removed.
+- The netlist change copies 174 cells for the read-data bits, because the patched synthesis groups the staging-register read multiplexers differently. A hand-made change would need fewer, but the derivation is kept to the synthesized patched RTL.
+- The ECO's search for changed registers rests on simulation. The proof that the ECO netlist equals the patched RTL is sign-off's and our own equivalence run.
+- Release cells are dont_touch in the ECO, so the new loads on the held register address slow the crossing into `read_data`: shift mode's worst setup slack fell from +224.8 to +171.8 ps, against the 943 ps bound.
+- Sign-off's database reader cannot read the router's databases (schema 0.139 against 0.129), so the ECO's frozen table starts from the release's final DEF rather than its database.
+- In the bench's write in traffic, every macroblock in flight took the new value, so one that keeps the old value was allowed but not seen.
+- `duplicates` still shows much of the walk of `tsd_rate4` repeated in `tsd_rate8`, and port lists repeated in the bench and the test wrappers. The ECO's picture and chain-file code repeat parts of `flow/floorplan_image.py` and `flow/scan_order.tcl`, which stay as released.
 
 ## Use
 
@@ -51,9 +89,11 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs the model's tests; the sign-off command's lock, design, bench, mutant and coverage checks; the failing demonstrations of our own checks; synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks; the equivalence proof and scan shift simulation of the placed netlist; and the early sign-off on the placed DEF. It takes about 20 minutes.
+It runs the model's tests; the sign-off command's lock, design, bench, mutant and coverage checks; the patched model's tests and the patched bench on the patched RTL (`make eco-ci`); the failing demonstration of the netlist-change derivation; the failing demonstrations of our own checks; synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks; the equivalence proof and scan shift simulation of the placed netlist; and the early sign-off on the placed DEF. It takes about 20 minutes.
 
-`make signoff` rebuilds everything to GDS, writes the hand-off views (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off, which records its figures in `runs/signoff.csv`, and our own checks (about 70 minutes on 8 threads).
+`make signoff` rebuilds everything to GDS, both the release 1.0 layout and the ECO on it, writes the hand-off views of both (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off of each configuration, which records its figures in `runs/signoff.csv`, and our own checks on each layout (about two and a half hours on 8 threads).
+
+`make eco-layout` applies ECO 1: it patches a copy of the sources under `build/eco/src`, synthesizes the patched RTL, derives the netlist change from it and the routed release netlist (`eco/derive_change.py`), and runs the ECO stage (`eco/eco_layout.tcl`) on a copy of the routed release database in `build/eco/layout`. `make eco-views eco-signoff-own` write and check the ECO's views and run our own checks on its layout.
 
 `make views views-check` writes the hand-off views from the routed layout and checks them, reading them back at a top level as the integration notes describe.
 
@@ -70,6 +110,7 @@ Required tools: the `signoff` command, which is the project's sign-off, and the 
 | `tests/cases/` | generated bench vectors and the bad inputs of our own checks |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | settings and hooks of the layout flow (OpenROAD-flow-scripts), restricted library, scan, views, pictures, own checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of release 1.0 and ECO 1, locked limits, pending items |
 | `runs/` | table of runs, records, recorded sign-off figures |
 | `tools/` | everything specific to the tools: synthesis script, command lines, tool README |
+| `eco/` | ECO 1: patches of the RTL, model, bench and documents, the netlist-change derivation and the layout ECO stage |
