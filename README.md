@@ -2,7 +2,7 @@
 
 Hvar-TSD is the luma transform-size decision unit of an H.264 High-profile inter encoder. For each 16x16 macroblock it forms the residual, runs both the 4x4 and the 8x8 integer transforms, quantizes, dequantizes and reconstructs both exactly, estimates the CABAC rate of both level sets from working context states, and picks the transform size and the luma coded-block pattern with the lowest Lagrangian cost. It streams the chosen levels to the entropy coder and the chosen reconstruction to the deblocking filter. It is one hardened partition on ASAP7 at 1.06 GHz (943 ps), with ten SRAM macros and two quantizer lanes.
 
-Release 1.1 adds the TSIZE_BIAS register, which leans the size choice towards one size per stream (`J8 + b < J4`), as a functional ECO on the routed database of release 1.0. The release 1.0 sources, scripts and database stay as they were, and `eco/` holds the change as patches and ECO scripts.
+Release 1.1 adds the TSIZE_BIAS register, which leans the size choice towards one size per stream (`J8 + b < J4`), as a functional ECO on the routed database of release 1.0. The release 1.0 RTL, constraints, layout scripts and database stay as they were, and `eco/` holds the change as patches and ECO scripts. The Makefile includes the ECO's rules, so that `make signoff` and `make ci` run both, and the throughput script takes a source folder, with the release's as its default.
 
 ![Floorplan](doc/images/floorplan.png)
 
