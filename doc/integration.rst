@@ -3,10 +3,12 @@ Integration notes
 
 Hvar-TSD is delivered as one hardened partition. The chip holds four copies, one for each encoder pipeline. These notes are for the integrator. What is seen at the ports and registers is specified in the interface note.
 
+The notes cover releases 1.0, 1.1 and 1.2 (Hvar-TSD specification, section Releases). All three have the same ports, clocks and port budgets. Release 1.1 adds the TSIZE_BIAS register, and release 1.2 has the same function as 1.1. A part marked "release 1.1 and later" applies to both. Release 1.1 is an ECO on the routed layout of 1.0 and keeps its outline, pins, power grid and placement. The layout facts in these notes (pin edges, views, read-back, clocks, power grid and scan chains) are those of this shared layout, and the figures were measured on 1.0 unless a figure of 1.1 is given. They do not cover release 1.2, which has a smaller outline.
+
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database under ``build/layout/``, and ``make views-check`` checks them:
+``make views`` builds the hand-off views from the routed database under ``build/layout/``, and ``make views-check`` checks them. For release 1.1, ``make eco-views`` and ``make eco-views-check`` do the same from the ECO's database under ``build/eco/layout/``.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +53,7 @@ Checks
 Read-back
 ---------
 
-The read-back at a top level (``make views-check``) on the layout of release 1.0 gives these slacks in ps. "Block" is flat timing of the partition with its SPEF and its own constraints, "views" is the top with the abstract and the timing model.
+The read-back at a top level (``make views-check``) on the layout of release 1.0 gives these slacks in ps. The read-back of release 1.1 passes as well (run r11), and its slacks are not listed here. "Block" is flat timing of the partition with its SPEF and its own constraints, "views" is the top with the abstract and the timing model.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +132,7 @@ The top should balance the registers at these ports to the mean arrivals below, 
 Clocks
 ------
 
-The insertion delay is the mean arrival at the registers, from the clock pin, as sign-off measured it on release 1.0 (run r10):
+The insertion delay is the mean arrival at the registers, from the clock pin, as sign-off measured it on release 1.0 (run r10). Release 1.1 adds 16 flops on two leaves of the ``clk`` tree, and its latency and skew at SS are the same (run r11).
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +212,7 @@ The partition is fed over its M9 straps, which run north to south. VDD and VSS a
 
 Static IR drop is at most 2% of the supply on each rail, and drops at the two levels add, so the chip's budget must leave room for both. Two figures are kept:
 
-- Sign-off's ``ir`` check charges each memory the power of its model plus 1.5 mW, where the specification assumes 1.5 mW each (15 mW for the ten). Its drop is therefore above the specification's case: 1.75% (12.2 mV) on VDD and 1.73% on VSS at 75.1 mW, of which 62.0 mW in the memories, worst at ``u_snap4_ram`` (run r10).
+- Sign-off's ``ir`` check charges each memory the power of its model plus 1.5 mW, where the specification assumes 1.5 mW each (15 mW for the ten). Its drop is therefore above the specification's case: 1.75% (12.2 mV) on VDD and 1.73% on VSS at 75.1 mW, of which 62.0 mW in the memories, worst at ``u_snap4_ram`` (run r10). Release 1.1 gives the same power and worst drop (run r11).
 - Our own IR stage (``make ir``) charges each memory the specification's 1.5 mW, sets every data net to 0.1 toggles a cycle and feeds the grid from the M9 straps. It gives 0.76% (5.3 mV) on VDD and 0.69% (4.9 mV) on VSS at 61.3 mW.
 
 The partition therefore takes 0.76% of the 2% with the specification's memory power, or 1.75% with sign-off's, and the top's own drop must stay within the rest.
@@ -220,7 +222,7 @@ Resets and start-up
 
 - ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each is synchronized inside, so the top needs no synchronizer. A reset must be held for at least 4 cycles of its clock. While its logic is in reset a port accepts nothing, and the ready outputs rise one cycle after the synchronizer releases.
 - Release both resets, then follow the software sequence below. The order of the two releases does not matter.
-- A core reset alone drops the macroblocks in flight and keeps the register domain, the configuration and every memory. A register reset alone keeps the core running, clears the enable bit and SCALE_BANK, and lets a macroblock that has started finish its input. The interface note, section Resets, gives every case.
+- A core reset alone drops the macroblocks in flight and keeps the register domain, the configuration and every memory. A register reset alone keeps the core running, clears the enable bit, SCALE_BANK and, in release 1.1 and later, TSIZE_BIAS, and lets a macroblock that has started finish its input. The interface note, section Resets, gives every case.
 
 Software sequence
 -----------------
@@ -228,15 +230,16 @@ Software sequence
 1. Release both resets.
 2. Load the scale tables of both banks. For each word, write the eight staging slots of the table and then SCALE_COMMIT.
 3. Load both snapshot sets through SNAP4 and SNAP8, writing every word of a set and ending with its last word. A set with a word left out is not committed.
-4. Write SCALE_BANK, then set the enable bit in CONTROL.
+4. Write SCALE_BANK, and in release 1.1 and later TSIZE_BIAS if a bias is wanted, then set the enable bit in CONTROL.
 5. To change tables in traffic, load the bank that is not active and then write SCALE_BANK. A commit to a bank in use waits with ``rb_ack`` low until no macroblock holds it. A commit to the active bank also stops new macroblocks until it is written, so the source stalls while the macroblocks in flight pass their front end (about 550 cycles from request to acknowledge in the bench run ``banks``).
+6. In release 1.1 and later, change TSIZE_BIAS between pictures by the switch sequence in the interface note, section Register port, so that the new value applies from the first macroblock of the next picture.
 
-After a register reset alone, enable is clear and SCALE_BANK is 0, and the macroblock being received is still taken to its end. Reload what the sequence above loads, then set enable.
+After a register reset alone, enable is clear, SCALE_BANK is 0 (and TSIZE_BIAS in release 1.1 and later), and the macroblock being received is still taken to its end. Reload what the sequence above loads, then set enable.
 
 Test
 ----
 
-- Full scan, 16 chains of SDFH flops, which invert at every stage. Chains 0 to 14 hold the ``clk`` domain, 1,128 or 1,129 flops each, and chain 15 holds the 81 flops of the ``reg_clk`` domain. No chain crosses clocks, so no lockup latch is needed. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and ``build/layout/scan_chains_cts.txt`` lists every chain in order.
+- Full scan, 16 chains of SDFH flops, which invert at every stage. Chains 0 to 14 hold the ``clk`` domain, 1,128 or 1,129 flops each in release 1.0 and 1,129 or 1,130 in release 1.1, and chain 15 holds the 81 flops of the ``reg_clk`` domain. No chain crosses clocks, so no lockup latch is needed. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and ``build/layout/scan_chains_cts.txt`` (``build/eco/layout/`` for release 1.1) lists every chain in order.
 - ``test_mode`` opens every clock gate and takes each reset from its pin. It is 0 in operation.
 - ``scan_en`` selects the scan inputs. It is 0 in operation and 1 while the chains shift, and its tree must settle within 943 ps of the pin.
 - Shift runs at 200 MHz on both clocks, which stay asynchronous to each other.

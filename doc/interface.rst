@@ -3,6 +3,8 @@ Hvar-TSD interface
 
 Hvar-TSD takes the original and motion-compensated luma of one inter macroblock at a time, tries the 4x4 and the 8x8 transform, and returns the chosen levels to the entropy coder and the chosen reconstruction to the deblocking filter. This note gives what is seen at the ports and registers. The algorithm behind the outputs is in the specification (Hvar-TSD specification, sections Arithmetic and Rate estimation).
 
+The note covers releases 1.0, 1.1 and 1.2, which the specification lists in its section Releases. Ports, streams and timing are the same in all three. Release 1.1 adds the TSIZE_BIAS register, and release 1.2 has the same function as 1.1. A part marked "release 1.1 and later" therefore applies to 1.1 and 1.2 but not to 1.0.
+
 Ports
 -----
 
@@ -374,6 +376,10 @@ An access takes about 5 register clock cycles from request to acknowledge with n
      - ID
      - read
      - bits 31:8 0x545344, bits 3:0 the number of quantizer lanes
+   * - 0x010
+     - TSIZE_BIAS
+     - read/write, release 1.1 and later
+     - bits 15:0 two's-complement bias ``b`` added to the 8x8 cost in the transform-size choice (specification, section Decision). Bits 31:16 read 0 and ignore writes. Reset value 0. In release 1.0 the address is not in the map.
    * - 0x100 + 4i
      - FWD_STAGE[i], i = 0 to 7
      - read/write
@@ -396,6 +402,13 @@ An access takes about 5 register clock cycles from request to acknowledge with n
      - bits 27:0 write word ``w`` of the 8x8 set, as a context return would
 
 Scale tables. Each scale memory holds two banks of 30 words. Word ``r`` (``r`` = qp % 6) holds the 16 scales of the 4x4 transform, and word ``6 + 4r + k`` holds the scales of the 8x8 transform for scan positions ``16k`` to ``16k+15``. Scale ``i`` of a word sits in bits ``16i+15:16i`` and belongs to scan position ``i`` (4x4) or ``16k + i`` (8x8), in the frame zigzag scan. The forward memory holds the quantization multipliers and the inverse memory the dequantization scales (LevelScale4x4 and LevelScale8x8 in the standard's terms). Software loads a bank that no macroblock uses by eight staging writes and one commit a word, then writes SCALE_BANK. A commit takes one cycle in which the quantizer lanes do not read. Scale memories and snapshots are not reset, so software loads both sets of scales and both snapshot sets before it sets enable.
+
+Transform-size bias (release 1.1 and later). A macroblock uses the value that TSIZE_BIAS holds in the cycle in which its decision is formed, so a write acknowledged before the first beat of a macroblock is accepted applies to that macroblock. A positive ``b`` leans the choice towards 4x4 and a negative one towards 8x8. A negative ``b`` never selects 8x8 for a macroblock whose header clears ``allow_8x8``. Up to three macroblocks can still be in flight after the last beat of a picture has been accepted, so a new value that must apply from a given macroblock on is written as follows:
+
+1. Clear the enable bit in CONTROL.
+2. Read STATUS until bit 1 (no macroblock in flight) is set.
+3. Write TSIZE_BIAS.
+4. Set the enable bit.
 
 Meeting requests
 ----------------
@@ -426,9 +439,12 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - SCALE_BANK
      - a write while macroblocks are in flight
      - those keep their bank. The next first beat takes the new one.
+   * - TSIZE_BIAS (release 1.1 and later)
+     - a write while macroblocks are in flight
+     - each macroblock whose decision is formed after the write takes the new value, and each one decided before it the old value. Which of the macroblocks in flight fall on each side depends on their place in the pipeline and is not fixed.
    * - register access
      - core reset during an access
-     - CONTROL, SCALE_BANK, staging, STATUS and ID accesses complete. SCALE_COMMIT and SNAPn writes wait until the core reset has ended and then complete. The read data of a read that completes is never cut short by a core reset.
+     - CONTROL, SCALE_BANK, TSIZE_BIAS (release 1.1 and later), staging, STATUS and ID accesses complete. SCALE_COMMIT and SNAPn writes wait until the core reset has ended and then complete. The read data of a read that completes is never cut short by a core reset.
    * - context return
      - core reset during a return
      - words still in the input buffer when the reset reaches the unit, two or three edges after ``rst_n`` falls, are lost. Words already written stay written, so a return that lost a word is discarded at its last word. Without a load in progress, whether a word is still in the buffer at that edge depends on timing.
@@ -453,7 +469,7 @@ Each reset pin is synchronized into its clock by two flops. ``reg_rst_n`` is als
    * - input framing
      - waits for a beat with ``mb_first``
      - kept
-   * - CONTROL, SCALE_BANK, staging registers
+   * - CONTROL, SCALE_BANK, TSIZE_BIAS (release 1.1 and later), staging registers
      - kept
      - cleared (staging data is kept)
    * - snapshot committed banks, generations and words written toward the next commit

@@ -5,6 +5,27 @@ Hvar-TSD decides the luma transform size of one inter macroblock for an H.264 Hi
 
 The unit is one hardened partition on ASAP7, built flat, with ten SRAM macros. The core clock is 943 ps (1.06 GHz). The throughput target is one macroblock per 320 cycles on worst-case content, which is 3.31 M macroblocks/s against the 1.94 M that one 4Kp60 pipeline needs.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - function
+     - layout
+   * - 1.0
+     - the base design
+     - the outline of section Floorplan, laid out by the flow of section Layout flow
+   * - 1.1
+     - 1.0 with ECO 1, which adds the TSIZE_BIAS register at 0x010 and a bias on the transform-size choice
+     - the routed layout of 1.0 with the ECO's cells added and nothing moved
+   * - 1.2
+     - exactly that of 1.1, with the same RTL, ports, registers and clocks
+     - a compact outline
+
+The RTL, reference model and testbench of releases 1.1 and 1.2 are the committed sources with the ECO's patches (``eco/``) applied. A part of this specification that names no release holds for all three. A part marked "release 1.1 and later" holds for 1.1 and 1.2, and 1.0 does not have it.
+
 Arithmetic
 ----------
 
@@ -197,7 +218,9 @@ With ``lambda`` from the header (four fraction bits), for each size ``s`` and qu
     cbp_s[q] = nz_s[q] and Jc < D0[q]          (nz: the quadrant has a non-zero level)
     J_s     = sum over q of (cbp_s[q] ? Jc : D0[q])
 
-The 8x8 transform is chosen if ``allow_8x8`` is set and ``J8 < J4``. The coded-block pattern is that of the chosen size. transform_size_8x8_flag is 1 only if the 8x8 transform is chosen and its pattern is not zero.
+The 8x8 transform is chosen if ``allow_8x8`` is set and ``J8 + b < J4``, where ``b`` is the transform-size bias, the two's-complement value in TSIZE_BIAS bits 15:0 (release 1.1 and later). A tie keeps the 4x4 transform. The sum and the comparison are formed at 31 bits with ``b`` sign-extended, so they never wrap. The bias moves only the size choice, and each ``cbp_s[q]`` and ``J_s`` is formed as above without it. Release 1.0 has no bias and chooses by ``J8 < J4``, which is the same rule with ``b`` = 0, the reset value of TSIZE_BIAS.
+
+The coded-block pattern is that of the chosen size. transform_size_8x8_flag is 1 only if the 8x8 transform is chosen and its pattern is not zero.
 
 Pipeline
 --------
@@ -417,7 +440,7 @@ There are three synchronized resets, each made by ``tsd_reset_sync`` (two flops,
    * - configuration
      - ``reg_rst_n``
      - ``clk``
-     - the core half of the handshake, CONTROL, SCALE_BANK, staging control, snapshot banks, generations and write masks
+     - the core half of the handshake, CONTROL, SCALE_BANK, TSIZE_BIAS (release 1.1 and later), staging control, snapshot banks, generations and write masks
 
 In test mode each synchronized reset is replaced by its pin, so that resets are controlled from the pins.
 
@@ -471,6 +494,8 @@ The restricted library is derived at build time from the kit's Liberty and LEF. 
 
 Floorplan
 ---------
+
+This section gives the outline of releases 1.0 and 1.1. Release 1.1 keeps the outline, pins and placement of 1.0, and release 1.2 has a smaller outline of its own.
 
 The outline is a 3:2 rectangle, long side east-west, at a starting utilization of 53% (standard cells after scan insertion plus macros, over the core). Data flows west to east. Every memory has its pins on M4 along its west edge, so each is placed MY (pins east) and never rotated.
 
@@ -546,3 +571,5 @@ The layout runs the stages of OpenROAD-flow-scripts from its own Makefile, with 
      - timing of both modes on the extracted parasitics
 
 Repair at the clock tree runs in our hook, because the port budgets count from the mean register clock arrival and exist only once the tree is built. The flow writes the constraints of each stage with every value resolved, so later stages read them without the sign-off helper.
+
+Release 1.1 was not laid out again. Its netlist change was derived from the synthesized patched RTL and placed and routed by an ECO stage of its own on a copy of the routed 1.0 database, with every release 1.0 cell locked and dont_touch (run r11).

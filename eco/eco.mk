@@ -9,7 +9,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/tsd.v
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/doc.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_SIGNOFF_CONFIG := signoff/tsd_eco.toml
 
 include tools/eco_tools.mk
