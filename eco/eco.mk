@@ -69,7 +69,7 @@ eco-derive-bad:
 # The flow's own final stage then reads what the ECO stage writes, in the ECO's folder.
 ECO_FLOW_MAKE = $(subst $(abspath $(LAYOUT_DIR)),$(abspath $(ECO_LAYOUT_DIR)),$(FLOW_MAKE))
 ECO_INPUTS = $(ECO_CHANGE) build/layout/6_final.odb build/layout/6_final.sdc build/layout/scan_chains_cts.txt \
-  $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(MODE_INPUTS) eco/eco_layout.tcl
+  $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(MODE_INPUTS) eco/eco_layout.tcl eco/eco_scan.tcl flow/scan_chains.tcl
 ECO_ENV = ECO_START_ODB=$(abspath build/layout/6_final.odb) ECO_START_SDC=$(abspath build/layout/6_final.sdc) \
   ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_CHAINS=$(abspath build/layout/scan_chains_cts.txt)
 
@@ -100,7 +100,7 @@ ECO_IMAGE_CMD = $(or $(PYTHON_EXE),python3) eco/eco_image.py --release-def build
   --eco-def $(ECO_LAYOUT_DIR)/6_final.def --change $(ECO_CHANGE) \
   $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) --output $(ECO_LAYOUT_DIR)/eco.png
 
-$(ECO_LAYOUT_DIR)/eco.png: $(ECO_LAYOUT_DIR)/6_final.def eco/eco_image.py
+$(ECO_LAYOUT_DIR)/eco.png: $(ECO_LAYOUT_DIR)/6_final.def eco/eco_image.py flow/layout_picture.py
 	$(ECO_IMAGE_CMD)
 
 eco-image: $(ECO_LAYOUT_DIR)/eco.png

@@ -4,10 +4,10 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from check_targets import footprint, read_def, read_lef  # noqa: E402
+from check_targets import read_def, read_lef  # noqa: E402
+from layout_picture import draw_memory, new_layout, placed_cells, save_picture  # noqa: E402
 
 # COLOURS
 # Release cells stay dark, and the ECO's cells are drawn larger than they are, so that a cell of a
@@ -39,29 +39,14 @@ def main():
     design = read_def(args.eco_def)
     with open(args.change) as handle:
         dead = {name.replace("\\", "") for name in json.load(handle)["dead_cells"]}
-    layout = db.Layout()
-    layout.dbu = 1.0 / design.units
-    top = layout.create_cell("eco")
-    layers = {name: layout.layer(index + 1, 0) for index, (name, _) in enumerate(LAYERS)}
+    layout, top, layers = new_layout(design, "eco", [name for name, _ in LAYERS])
     mark = round(MARK_UM * design.units)
 
     # CELLS
     counts = {"added": 0, "flops": 0, "dead": 0}
-    for name, component in design.components.items():
-        master = masters.get(component["master"])
-        if master is None or component["location"] is None:
-            continue
-        if master.name.startswith(("TAPCELL", "FILLER", "DECAP")):
-            continue
-        box = db.Box(*footprint(component, master, design.units))
+    for name, master, box in placed_cells(design, masters):
         if master.cell_class.startswith("BLOCK"):
-            top.shapes(layers["memories"]).insert(box)
-            label = name.split(".")[0].removeprefix("u_").removesuffix("_ram")
-            rotation = db.Trans.R90 if box.height() > box.width() else db.Trans.R0
-            text = db.Text(label, db.Trans(rotation, box.center()), round(4 * design.units), -1)
-            text.halign = db.HAlign.HAlignCenter
-            text.valign = db.VAlign.VAlignCenter
-            top.shapes(layers["labels"]).insert(text)
+            draw_memory(top, layers, name, box, design.units)
             continue
         plain = name.replace("\\", "")
         if name in release.components:
@@ -78,28 +63,7 @@ def main():
         sys.exit("eco_image: the ECO's DEF holds no added cells or flops")
 
     # PICTURE
-    view = lay.LayoutView()
-    view.set_config("background-color", "#000000")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-font", "1")
-    view.set_config("apply-text-trans", "true")
-    view.set_config("text-color", "#000000")
-    index = view.create_layout(True)
-    view.cellview(index).layout().assign(layout)
-    view.select_cell(view.cellview(index).layout().cell("eco").cell_index(), index)
-    for name, colour in LAYERS:
-        info = layout.get_info(layers[name])
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{info.layer}/{info.datatype}@1"
-        properties.fill_color = int(colour[1:], 16)
-        properties.frame_color = int(colour[1:], 16)
-        properties.dither_pattern = 1 if name == "outline" else 0
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_fit()
-    die = design.die
-    height = round(args.width * (die[3] - die[1]) / (die[2] - die[0]))
-    view.save_image(args.output, args.width, height)
+    save_picture(layout, top, layers, dict(LAYERS), design.die, args.width, args.output)
 
 
 if __name__ == "__main__":

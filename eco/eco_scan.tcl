@@ -1,15 +1,11 @@
+source [file join [file dirname [info script]] .. flow scan_chains.tcl]
+
 # RELEASE CHAINS
-set file [open $::env(ECO_CHAINS)]
 set chains {}
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index clock length]} {
-    lappend chains [list $index $clock {}]
-  } elseif {[regexp {^  (\S+)$} $line -> name]} {
-    set chain [lindex $chains end]
-    lset chains end 2 [concat [lindex $chain 2] [list [find_inst $name]]]
-  }
+foreach chain [read_scan_chains $::env(ECO_CHAINS)] {
+  lassign $chain index clock names
+  lappend chains [list $index $clock [lmap name $names {find_inst $name}]]
 }
-close $file
 
 # A scan input is followed back through buffers to the flop or port that feeds it.
 proc scan_source {iterm} {
@@ -68,10 +64,6 @@ proc scan_distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-proc leaf_of {inst} {
-  return [[$inst findITerm CLK] getNet]
-}
-
 set indices {}
 set ends [dict create]
 set walk {}
@@ -116,15 +108,7 @@ foreach item $new_flops {
 }
 
 # CUT AS THE CLOCK TREE STAGE DOES
-set count [llength $indices]
-set total [llength $walk]
-set new_chains [dict create]
-for {set part 0} {$part < $count} {incr part} {
-  set index [lindex $indices $part]
-  set piece [lrange $walk [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
-  lappend piece [dict get $ends $index]
-  dict set new_chains $index $piece
-}
+set new_chains [cut_walk $walk $indices $ends]
 foreach chain $chains {
   lassign $chain index clock order
   if {![dict exists $new_chains $index]} {
@@ -145,7 +129,6 @@ set si_changed 0
 set hops 0
 dict for {index order} $new_chains {
   set previous "scan_in\[$index\]"
-  set previous_leaf ""
   foreach inst $order {
     if {![dict exists $predecessor $inst] || [dict get $predecessor $inst] ne $previous} {
       if {$previous eq "scan_in\[$index\]"} {
@@ -156,12 +139,9 @@ dict for {index order} $new_chains {
       connect_pin [$inst findITerm SI] $net
       incr si_changed
     }
-    if {[leaf_of $inst] ne $previous_leaf} {
-      incr hops
-    }
-    set previous_leaf [leaf_of $inst]
     set previous $inst
   }
+  incr hops [leaf_hops $order]
 }
 
 # Buffers of the release that fed a scan input now moved elsewhere stay in place without loads.
@@ -176,16 +156,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set file [open $::env(RESULTS_DIR)/scan_chains_cts.txt w]
-puts $file "# chain, clock, length, then the flops from scan_in to scan_out; every SDFH stage inverts"
-foreach index [lsort -integer [dict keys $new_chains]] {
-  set order [dict get $new_chains $index]
-  set clock [expr {[lsearch -exact $indices $index] >= 0 ? "clk" : [lindex [lsearch -inline -index 0 $chains $index] 1]}]
-  puts $file "chain $index $clock [llength $order]"
-  foreach inst $order {
-    puts $file "  [plain_name $inst]"
-  }
+set written {}
+foreach chain [lsort -integer -index 0 $chains] {
+  lassign $chain index clock
+  lappend written [list $index $clock [dict get $new_chains $index]]
 }
-close $file
+write_scan_chains $::env(RESULTS_DIR)/scan_chains_cts.txt $written
 puts "eco scan: clk chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
   $si_changed scan inputs reconnected, $hops hops between leaves, $idle release buffers left without loads"

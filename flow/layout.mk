@@ -24,7 +24,7 @@ PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) 
   $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 MODE_INPUTS = $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/modes.tcl
 CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(MODE_INPUTS) $(PRE_CTS_TCL) \
-  $(POST_CTS_TCL) flow/scan_order.tcl
+  $(POST_CTS_TCL) flow/scan_order.tcl flow/scan_chains.tcl
 ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(MODE_INPUTS) $(PRE_GLOBAL_ROUTE_TCL) \
   $(POST_GLOBAL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(POST_FILLCELL_TCL)
 FINISH_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(MODE_INPUTS) $(POST_DENSITY_FILL_TCL) \
@@ -65,7 +65,7 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/3_place.odb flow/place_image.tcl
 FLOORPLAN_IMAGE_CMD = $(or $(PYTHON_EXE),python3) flow/floorplan_image.py --def $(LAYOUT_DIR)/3_place.def \
   $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) --output $(LAYOUT_DIR)/floorplan.png
 
-$(LAYOUT_DIR)/floorplan.png: $(LAYOUT_DIR)/3_place.def flow/floorplan_image.py flow/check_targets.py
+$(LAYOUT_DIR)/floorplan.png: $(LAYOUT_DIR)/3_place.def flow/floorplan_image.py flow/layout_picture.py flow/check_targets.py
 	$(FLOORPLAN_IMAGE_CMD)
 
 place: $(LAYOUT_DIR)/3_place.odb

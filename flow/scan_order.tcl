@@ -1,17 +1,8 @@
+source [file join [file dirname [info script]] scan_chains.tcl]
 set block [ord::get_db_block]
 
 # CHAINS FROM PLACEMENT
-set file [open $::env(RESULTS_DIR)/scan_chains.txt]
-set chains {}
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index clock length]} {
-    lappend chains [list $index $clock {}]
-  } elseif {[regexp {^  (\S+)$} $line -> name]} {
-    set chain [lindex $chains end]
-    lset chains end 2 [concat [lindex $chain 2] [list $name]]
-  }
-}
-close $file
+set chains [read_scan_chains $::env(RESULTS_DIR)/scan_chains.txt]
 
 # ORDER BY LEAF CLOCK NET
 # Neighbours on a chain that hang on different leaves of the tree see the skew
@@ -26,19 +17,6 @@ proc distance {a b} {
   return [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
 }
 
-proc stripes {items count index} {
-  set items [lsort -integer -index $index $items]
-  set total [llength $items]
-  set result {}
-  for {set part 0} {$part < $count} {incr part} {
-    lappend result [lrange $items [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
-  }
-  return $result
-}
-
-set file [open $::env(RESULTS_DIR)/scan_chains_cts.txt w]
-puts $file "# chain, clock, length, then the flops from scan_in to scan_out; every SDFH stage inverts"
-set hops 0
 set new_chains {}
 foreach clock {clk reg_clk} {
   set indices {}
@@ -57,9 +35,9 @@ foreach clock {clk reg_clk} {
       }
       lassign [$inst getLocation] x y
       if {$name eq [lindex $names end]} {
-        dict set ends $index [list $inst $x $y]
+        dict set ends $index $inst
       } else {
-        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+        dict lappend leaves [[leaf_of $inst] getName] [list $inst $x $y]
       }
     }
   }
@@ -80,8 +58,8 @@ foreach clock {clk reg_clk} {
   # Walk
   set walk {}
   set here [list {} 0 0]
-  foreach stripe [stripes $groups $count 1] {
-    lassign [stripes $stripe 2 1] west east
+  foreach stripe [even_parts [lsort -integer -index 1 $groups] $count] {
+    lassign [even_parts [lsort -integer -index 1 $stripe] 2] west east
     foreach group [concat [lsort -integer -index 2 $west] [lsort -integer -decreasing -index 2 $east]] {
       set members [lindex $group 0]
       while {[llength $members]} {
@@ -92,48 +70,32 @@ foreach clock {clk reg_clk} {
           }
         }
         set here [lindex $members $best]
-        lappend walk $here
+        lappend walk [lindex $here 0]
         set members [lreplace $members $best $best]
       }
     }
   }
 
-  # Cut into equal chains. Each keeps its end flop, which drives its scan_out.
-  set total [llength $walk]
-  for {set part 0} {$part < $count} {incr part} {
-    set piece [lrange $walk [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
-    lappend piece [dict get $ends [lindex $indices $part]]
-    set order {}
-    foreach item $piece {
-      lappend order [lindex $item 0]
-    }
-    lappend new_chains [list [lindex $indices $part] $clock $order]
+  # Cut
+  dict for {index order} [cut_walk $walk $indices $ends] {
+    lappend new_chains [list $index $clock $order]
   }
 }
 
+# RESTITCH
+set hops 0
 foreach chain $new_chains {
   lassign $chain index clock order
-
-  # RESTITCH
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set previous_leaf ""
   foreach inst $order {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    if {$leaf ne $previous_leaf} {
-      incr hops
-    }
-    set previous_leaf $leaf
   }
-  puts $file "chain $index $clock [llength $order]"
-  foreach inst $order {
-    puts $file "  [string map {\\ {}} [$inst getName]]"
-  }
+  incr hops [leaf_hops $order]
 }
-close $file
+write_scan_chains $::env(RESULTS_DIR)/scan_chains_cts.txt $new_chains
 puts "scan order: [llength $chains] chains restitched, $hops hops between leaf clock nets"
 
 # BUFFERS LEFT WITHOUT LOADS
