@@ -10,6 +10,7 @@ def main():
     parser = argparse.ArgumentParser(description="Point a design description at a copy of the sources.")
     parser.add_argument("design", help="design.json of the copy")
     parser.add_argument("--root", required=True, help="folder of the copy, relative to the project's root")
+    parser.add_argument("--flow-config", help="flow settings of a derivative layout, in place of the release's")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -31,6 +32,11 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [moved(path) for path in bench[key]]
+
+    if args.flow_config:
+        if not os.path.exists(args.flow_config):
+            sys.exit(f"relocate_design: {args.flow_config} does not exist")
+        design["flow"]["config"] = args.flow_config
 
     # The bench runs from the project's root and takes its case folder from a plus argument.
     cases = moved("tests/cases")

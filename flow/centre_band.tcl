@@ -10,8 +10,10 @@ foreach blockage [$block getBlockages] {
 }
 if {$screens == 0} {
   set core [$block getCoreArea]
-  set band [odb::dbBlockage_create $block \
-    [expr {[$core xMin] + round(0.2 * [$core dx])}] [expr {[$core yMin] + round(0.4 * [$core dy])}] \
-    [expr {[$core xMin] + round(0.9 * [$core dx])}] [expr {[$core yMin] + round(0.6 * [$core dy])}]]
-  $band setMaxDensity $::env(CENTRE_MAX_DENSITY)
+  foreach {west south east north} $::env(CENTRE_BAND) {
+    set band [odb::dbBlockage_create $block \
+      [expr {[$core xMin] + round($west * [$core dx])}] [expr {[$core yMin] + round($south * [$core dy])}] \
+      [expr {[$core xMin] + round($east * [$core dx])}] [expr {[$core yMin] + round($north * [$core dy])}]]
+    $band setMaxDensity $::env(CENTRE_MAX_DENSITY)
+  }
 }

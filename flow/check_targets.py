@@ -236,15 +236,27 @@ def check_outline(design, masters, sites, settings):
             area += master.size[0] * master.size[1]
     utilization = 100.0 * area / (width * height)
     target = float(settings["TARGET_UTILIZATION"])
-    print(f"core {width:.3f} x {height:.3f} um, utilization {utilization:.2f}% (target {target:g}%)")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        fail(f"starting utilization {utilization:.2f}%, target {target:g}%")
     frozen = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
+    target_aspect = float(settings.get("TARGET_ASPECT", 1.5))
+    utilization_tolerance = UTILIZATION_TOLERANCE
+    aspect_tolerance = ASPECT_TOLERANCE * target_aspect
+    # An outline snapped to a grid gets as tolerance half of what one grid step changes, so that the
+    # neighbouring outlines fail.
+    if settings.get("OUTLINE_STEP"):
+        step_x, step_y = (float(value) for value in settings["OUTLINE_STEP"].split())
+        at_target = 100.0 * area / (frozen[0] * frozen[1])
+        one_step_larger = 100.0 * area / ((frozen[0] + step_x) * (frozen[1] + step_y))
+        utilization_tolerance = (at_target - one_step_larger) / 2
+        aspect_tolerance = step_x / frozen[1] / 2
+    print(f"core {width:.3f} x {height:.3f} um, utilization {utilization:.2f}% (target {target:g}% "
+          f"within {utilization_tolerance:.2f})")
+    if abs(utilization - target) > utilization_tolerance:
+        fail(f"starting utilization {utilization:.2f}%, target {target:g}% within {utilization_tolerance:.2f}")
     if abs(width - frozen[0]) > 0.001 or abs(height - frozen[1]) > 0.001:
         fail(f"core {width:.3f} x {height:.3f} um, frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
     aspect = width / height
-    if abs(aspect / 1.5 - 1) > ASPECT_TOLERANCE:
-        fail(f"core aspect {aspect:.4f}, target 1.5 within 1%")
+    if abs(aspect - target_aspect) > aspect_tolerance:
+        fail(f"core aspect {aspect:.4f}, target {target_aspect:g} within {aspect_tolerance:.4f}")
     if width <= height:
         fail("the long side of the core does not run east-west")
     return core

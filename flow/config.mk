@@ -47,6 +47,7 @@ export DIE_AREA = 0 0 208.764 140.400
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export MACRO_PLACEMENT_TCL = $(abspath flow/macros.tcl)
+export MACRO_PLACES_TCL = $(abspath flow/macro_places.tcl)
 # um of halo round each memory. Hooks of later stages read it under its own name, since the flow keeps
 # its halo setting to the floorplan.
 export MEMORY_HALO = 2
@@ -68,6 +69,9 @@ export IO_MIN_DISTANCE = 0.2
 
 # POWER GRID
 export PDN_TCL = $(abspath flow/pdn.tcl)
+# um between the straps of each net on M6, and on M7 to M9
+export PDN_M6_PITCH = 5.4
+export PDN_TOP_PITCH = 10.8
 export POST_PDN_TCL = $(abspath flow/floorplan_checks.tcl)
 
 # SCAN
@@ -84,8 +88,10 @@ export SCAN_ENABLE_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-# percent, over the middle band
+# percent, over the middle band, whose west, south, east and north edges are given as shares of the core
+# (a derivative may list several boxes)
 export CENTRE_MAX_DENSITY = 45
+export CENTRE_BAND = 0.2 0.4 0.9 0.6
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(abspath flow/centre_band.tcl)

@@ -1,4 +1,6 @@
-include flow/config.mk
+# The release's settings, or a derivative's file that includes them
+LAYOUT_CONFIG ?= flow/config.mk
+include $(LAYOUT_CONFIG)
 include tools/layout_tools.mk
 
 LAYOUT_DIR = build/layout
@@ -11,15 +13,16 @@ LIBRARY_INPUTS = $(RESTRICTED_LIB_DIR)/summary.txt $(LIB_LIST) $(FAST_LIB_LIST) 
 # OPENROAD-FLOW-SCRIPTS
 # The flow's own stages run from its Makefile with this project's settings and hooks. Each call runs the
 # named stages without looking at dates, and the content stamps below decide which calls are due.
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
   $(FLOW_TOOLS) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   RESULTS_DIR=$(abspath $(LAYOUT_DIR)) LOG_DIR=$(abspath $(LAYOUT_DIR))/logs \
   REPORTS_DIR=$(abspath $(LAYOUT_DIR))/reports OBJECTS_DIR=$(abspath $(LAYOUT_DIR))/objects
 FLOW_STAGE = $(FLOW_MAKE) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(2).log; exit 1; }
 
-FLOW_SETTINGS = flow/config.mk tools/layout_tools.mk
+LAYOUT_SETTINGS = $(sort flow/config.mk $(LAYOUT_CONFIG))
+FLOW_SETTINGS = $(LAYOUT_SETTINGS) tools/layout_tools.mk
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(FUNC_SDC_FILE) \
-  $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_TCL) $(PDN_TCL) $(POST_PDN_TCL)
+  $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_TCL) $(MACRO_PLACES_TCL) $(PDN_TCL) $(POST_PDN_TCL)
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(PRE_GLOBAL_PLACE_TCL) \
   $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 MODE_INPUTS = $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/modes.tcl
@@ -31,9 +34,10 @@ FINISH_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(M
   $(POST_FINAL_REPORT_TCL)
 GDS_INPUTS = $(LAYOUT_DIR)/6_final.def $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(ADDITIONAL_GDS) \
   $(FLOW_SETTINGS)
-IR_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) $(LIBRARY_INPUTS) $(TYPICAL_LIB_LIST) flow/config.mk flow/ir.tcl
+IR_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) $(LIBRARY_INPUTS) $(TYPICAL_LIB_LIST) $(LAYOUT_SETTINGS) flow/ir.tcl
 
-.PHONY: floorplan place cts route finish gds ir layout-image floorplan-image route-image check-targets check-targets-bad FORCE
+.PHONY: floorplan place cts global-route route finish gds ir layout-image floorplan-image route-image check-targets check-targets-bad \
+  check-targets-step-bad FORCE
 
 # FLOORPLAN
 # The flow copies the handed-in netlist and constraints, then builds the floorplan from them.
@@ -92,6 +96,10 @@ $(LAYOUT_DIR)/5_route.odb: build/stamps/route.sha
 
 route: $(LAYOUT_DIR)/5_route.odb
 
+# Global routing alone, to judge a floorplan before detailed routing starts.
+global-route: $(LAYOUT_DIR)/4_cts.odb
+	$(call FLOW_STAGE,do-5_1_grt,5_1_grt)
+
 # ECO AND FINAL DATABASE
 build/stamps/finish.sha: $(LAYOUT_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ --text '$(FLOW_MAKE)' $(FINISH_INPUTS)
@@ -146,3 +154,13 @@ check-targets-bad:
 	  && grep -q "u_orig_ram orientation N," $(LAYOUT_DIR)/check_targets_bad.log \
 	  && grep -q "pin mb_valid is on the east edge" $(LAYOUT_DIR)/check_targets_bad.log \
 	  && grep -q "frozen outline 204.444 x 136.080 um" $(LAYOUT_DIR)/check_targets_bad.log
+
+# An outline snapped to a grid (OUTLINE_STEP) must fail the check when it is one step larger, for its
+# starting utilization.
+check-targets-step-bad: $(LAYOUT_DIR)/3_place.odb
+	@test -n "$(OUTLINE_STEP)" || { echo "check-targets-step-bad: no OUTLINE_STEP in $(LAYOUT_CONFIG)"; exit 1; }
+	python3 flow/grow_outline.py $(LAYOUT_DIR)/2_floorplan.def --step "$(OUTLINE_STEP)" \
+	  --output $(LAYOUT_DIR)/grown_floorplan.def
+	@python3 flow/check_targets.py --floorplan $(LAYOUT_DIR)/grown_floorplan.def --placed $(LAYOUT_DIR)/3_place.def \
+	  > $(LAYOUT_DIR)/check_targets_step_bad.log 2>&1; status=$$?; cat $(LAYOUT_DIR)/check_targets_step_bad.log; \
+	test $$status -eq 1 && grep -q "starting utilization" $(LAYOUT_DIR)/check_targets_step_bad.log

@@ -10,7 +10,7 @@ set height [expr {double([$core dy]) / $dbu}]
 set halo $::env(MEMORY_HALO)
 set pair_spacing $::env(MACRO_PAIR_SPACING)
 
-proc place_memory {instance master_name x y} {
+proc place_memory {instance master_name x y {pin_halo ""}} {
   global block dbu core_x core_y halo
   set matches {}
   foreach inst [$block getInsts] {
@@ -35,7 +35,13 @@ proc place_memory {instance master_name x y} {
   $inst setLocation $x_dbu $y_dbu
   $inst setPlacementStatus FIRM
   set margin [expr {round($halo * $dbu)}]
-  odb::dbBox_create $inst $margin $margin $margin $margin
+  # A wider halo on the pin side keeps cells off a memory's pin field. The halo turns with the memory,
+  # so the pin side is the master's west side.
+  set pin_margin $margin
+  if {$pin_halo ne ""} {
+    set pin_margin [expr {round($pin_halo * $dbu)}]
+  }
+  odb::dbBox_create $inst $pin_margin $margin $margin $margin
   set box [$inst getBBox]
   puts [format "macro %-16s %-20s MY at (%.3f, %.3f) to (%.3f, %.3f)" $instance $master_name \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
@@ -49,34 +55,12 @@ proc master_size {name} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+# PLACES
+# The outline's own file places the memories with place_memory, from the core's width and height and
+# the masters' sizes below.
 lassign [master_size fakeregfile_64x64] - buffer_height
 lassign [master_size fakeregfile_128x64] level_width level_height
 lassign [master_size fakeram7_64x28] snap_width snap_height
 lassign [master_size fakeram7_64x256] - scale_height
 
-# WEST STRIP
-# Input memories sit flush with the west edge, one on each side of the centre line.
-place_memory u_orig_ram fakeregfile_64x64 0 [expr {$height / 2 + $halo}]
-place_memory u_pred_ram fakeregfile_64x64 0 [expr {$height / 2 - $halo - $buffer_height}]
-
-# CENTRE WEST
-set scale_x [expr {0.2 * $width}]
-place_memory u_scale_fwd_ram fakeram7_64x256 $scale_x [expr {$height - $scale_height}]
-place_memory u_scale_inv_ram fakeram7_64x256 $scale_x 0
-
-# CENTRE EAST
-# The west memory of each pair faces its pins into the gap, so the gap holds
-# its pin logic and hold buffers.
-set pair_x [expr {0.6 * $width}]
-set pair_east_x [expr {$pair_x + $level_width + $pair_spacing}]
-place_memory u_level4_ram fakeregfile_128x64 $pair_x [expr {$height - $level_height}]
-place_memory u_level8_ram fakeregfile_128x64 $pair_east_x [expr {$height - $level_height}]
-place_memory u_recon4_ram fakeregfile_64x64 $pair_x 0
-place_memory u_recon8_ram fakeregfile_64x64 $pair_east_x 0
-
-# EAST
-# Snapshot memories keep 0.1 of the width clear at the east edge for the
-# output skid buffers and context flops, and stay outside the middle band.
-set snap_x [expr {0.9 * $width - $snap_width}]
-place_memory u_snap4_ram fakeram7_64x28 $snap_x [expr {0.6 * $height + 2 * $halo}]
-place_memory u_snap8_ram fakeram7_64x28 $snap_x [expr {0.4 * $height - 2 * $halo - $snap_height}]
+source $::env(MACRO_PLACES_TCL)

@@ -11,11 +11,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # M5 straps every 2.7 um, so that at least three pairs cross each 8.36 um register file. A register file
 # draws about 10 mA (7.3 mW), and with one pair over it the drop at its pins reached 3.3%.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
+set top_pitch $::env(PDN_TOP_PITCH)
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $top_pitch -offset 1.0
 # M8 and M9 carry nothing else, so their straps are as dense as M7's.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $top_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $top_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -18,7 +18,7 @@ views: $(LAYOUT_DIR)/6_final.gds $(VIEW_FILES)
 
 # ABSTRACT AND NETLISTS
 build/stamps/views_abstract.sha: $(LAYOUT_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ --text '$(LAYOUT_RUN)' $(LAYOUT_DIR)/6_final.odb flow/config.mk flow/views_abstract.tcl
+	@$(STAMP) $@ --text '$(LAYOUT_RUN)' $(LAYOUT_DIR)/6_final.odb $(LAYOUT_SETTINGS) flow/views_abstract.tcl
 
 $(VIEWS_DIR)/tsd.lef: build/stamps/views_abstract.sha
 	@mkdir -p $(VIEWS_DIR)
@@ -33,7 +33,7 @@ $(VIEWS_DIR)/tsd.v $(VIEWS_DIR)/tsd_lvs.v: $(VIEWS_DIR)/tsd.lef
 # runs in the timer that sign-off uses, because the sign-off helper picks the reference registers there.
 $(SDC_CHECKS:%=build/stamps/views_sdc_%.sha): build/stamps/views_sdc_%.sha: $(VIEWS_DIR)/tsd.v FORCE
 	@$(STAMP) $@ --text '$(STA_RUN) $*' $(VIEWS_DIR)/tsd.v $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) \
-	  $(SHIFT_SDC_FILE) $(VIEW_LIBRARIES) flow/config.mk flow/views_sdc.tcl
+	  $(SHIFT_SDC_FILE) $(VIEW_LIBRARIES) $(LAYOUT_SETTINGS) flow/views_sdc.tcl
 
 $(SDC_CHECKS:%=$(VIEWS_DIR)/tsd_%.sdc): $(VIEWS_DIR)/tsd_%.sdc: build/stamps/views_sdc_%.sha
 	VIEW_MODE=$(call split_check,$*,1) VIEW_CORNER=$(call split_check,$*,2) VIEWS_DIR=$(VIEWS_DIR) \
@@ -46,7 +46,7 @@ $(SDC_CHECKS:%=$(VIEWS_DIR)/tsd_%.sdc): $(VIEWS_DIR)/tsd_%.sdc: build/stamps/vie
 # fast model the slow clock-to-output.
 $(VIEW_CORNERS:%=build/stamps/views_%.sha): build/stamps/views_%.sha: $(VIEWS_DIR)/tsd_func_%.sdc FORCE
 	@$(STAMP) $@ --text '$(LAYOUT_RUN) $*' $(LAYOUT_DIR)/6_final.odb $(VIEWS_DIR)/tsd_func_$*.sdc $(VIEW_LIBRARIES) \
-	  $(RCX_RULES) flow/config.mk flow/views.tcl
+	  $(RCX_RULES) $(LAYOUT_SETTINGS) flow/views.tcl
 
 $(VIEW_CORNERS:%=$(VIEWS_DIR)/tsd_%.lib): $(VIEWS_DIR)/tsd_%.lib: build/stamps/views_%.sha
 	VIEW_CORNER=$* $(VIEWS_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
