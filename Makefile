@@ -39,6 +39,7 @@ BANNED_CASE := tests/cases/banned_cell.v
 -include flow/layout.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include compact/compact.mk
 
 .PHONY: lib synth equiv-synth equiv-layout check-cells slvt check-banned
 
@@ -76,10 +77,21 @@ check-banned: $(LIB_DIR)/summary.txt
 SIGNOFF_CONFIG := signoff/tsd.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-function ci-flow ci-early
+.PHONY: ci ci-release ci-model ci-function ci-flow ci-early
 
-ci: ci-model ci-function check-banned check-targets-bad ci-flow ci-early eco-ci eco-derive-bad
+# The release's steps and the derivative's placement run side by side once their common inputs stand.
+# Each side is a make call of its own, whose log is printed when it ends.
+SIDE_BY_SIDE = mkdir -p build/logs; \
+	$(MAKE) --no-print-directory $(2) > build/logs/$(3).log 2>&1 & side=$$!; \
+	status=0; $(MAKE) --no-print-directory $(1) || status=1; \
+	wait $$side || { status=1; echo "$(3): failed"; }; \
+	cat build/logs/$(3).log; exit $$status
+
+ci: $(LIB_DIR)/summary.txt $(ECO_SYNTH_NETLIST)
+	@$(call SIDE_BY_SIDE,ci-release,compact-ci,ci_compact)
 	@echo "ci: all steps passed"
+
+ci-release: ci-model ci-function check-banned check-targets-bad ci-flow ci-early eco-ci eco-derive-bad
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -93,21 +105,34 @@ ci-early: build/layout/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def -j $(THREADS) --out build/signoff/ci_early
 
 # SIGN-OFF
-# The whole sign-off run of each configuration, release 1.0 and ECO 1, which records its figures in
-# runs/signoff.csv, each followed by our own checks on its routed design. Every check runs even after
-# one fails, and the target fails if any did.
+# The whole sign-off run of each configuration, release 1.0, ECO 1 and the compact derivative, which
+# records its figures in runs/signoff.csv, each followed by our own checks on its routed design. Every
+# check runs even after one fails, and the target fails if any did.
 LAYOUT_NETLISTS := $(SYNTH_NETLIST) build/layout/3_place.def build/layout/4_cts.def build/layout/5_route.def \
 	build/layout/6_final.def
 
-.PHONY: signoff signoff-own
+.PHONY: signoff signoff-layouts signoff-own
 
-signoff: build/layout/6_final.gds $(VIEW_FILES) build/layout/ir/ir.rpt eco-views eco-ir
+signoff: signoff-layouts
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-own || status=1; \
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory compact-signoff-own || status=1; \
 	exit $$status
+
+# Release 1.0 with its ECO, and the derivative, are independent layouts.
+RELEASE_LAYOUTS := build/layout/6_final.gds $(VIEW_FILES) build/layout/ir/ir.rpt eco-views eco-ir
+
+signoff-layouts: $(LIB_DIR)/summary.txt $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+	@$(call SIDE_BY_SIDE,$(RELEASE_LAYOUTS),compact,signoff_compact)
+
+# A derivative passes the sources it was built from.
+OWN_EQUIV_ARGS ?=
+OWN_FOURSTATE_ARGS ?=
+OWN_THROUGHPUT_ARGS ?=
 
 signoff-own: build/layout/6_final.gds
 	@failed=""; \
@@ -116,9 +141,9 @@ signoff-own: build/layout/6_final.gds
 	python3 flow/check_targets.py --floorplan build/layout/2_floorplan.def \
 	  --placed build/layout/6_final.def || failed="$$failed targets"; \
 	tools/scan_shift.sh --netlist build/layout/6_final.v --chains build/layout/scan_chains_cts.txt || failed="$$failed scan"; \
-	THREADS=$(THREADS) tools/equiv.sh --layout --netlist build/layout/6_final.v || failed="$$failed equivalence"; \
-	tools/fourstate.sh || failed="$$failed four-state"; \
-	tools/throughput.sh || failed="$$failed throughput"; \
+	THREADS=$(THREADS) tools/equiv.sh --layout --netlist build/layout/6_final.v $(OWN_EQUIV_ARGS) || failed="$$failed equivalence"; \
+	tools/fourstate.sh $(OWN_FOURSTATE_ARGS) || failed="$$failed four-state"; \
+	tools/throughput.sh $(OWN_THROUGHPUT_ARGS) || failed="$$failed throughput"; \
 	$(MAKE) --no-print-directory views-check || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "signoff-own: failed:$$failed"; exit 1; fi; \
 	echo "signoff-own: all own checks passed"
