@@ -1,0 +1,182 @@
+r12: compact derivative, floorplan trials at 65%
+===============================================
+
+The compact derivative (release 1.2) lays out release 1.1's function, the patched RTL synthesized from scratch at two lanes, on an outline sized for 65% starting utilization. Its settings are ``compact/config.mk`` and ``compact/macro_places.tcl``, and it runs the release's stages in ``build/compact``. This record covers the placement and global-route trials that set its floorplan. Every trial ran floorplan, placement, clock tree and the global-route stage (with its repair) on 8 threads, in about six minutes, and none ran detailed routing.
+
+Outline
+-------
+
+The floorplan stage measured 65.30% on a core of 184.680 x 123.120 um, which is exact 3:2, 3,420 sites by 456 rows. With the release's margin of 2.16 um the die is 189.000 x 127.440 um, 24,086 um2, against 29,310 um2 for release 1.x. The next outline of the 60-site by 8-row grid, 187.920 x 125.280 um, starts at 63.07% and has a die of 24,914 um2. The target check therefore holds 65.3% within 1.12 points, half of what one step changes, and it fails on an outline one step larger (``make compact-check-targets-step-bad``)::
+
+    core 187.920 x 125.280 um, utilization 63.07% (target 65.3% within 1.12)
+    FAIL starting utilization 63.07%, target 65.3% within 1.12
+
+First trial
+-----------
+
+The first trial kept the release's plan along the data flow with places chosen for the outline: input memories at the west edge on the centre line, scale memories at 35.5 um, the level and reconstruction pairs at 106 um with 12 um between the memories of a pair, and the snapshot memories 17 um from the east edge. Placement ran at a density of 0.70 with the release's middle-band screen at 55%.
+
+- Placement: 10,182 um2 of movable cells, 68.5% of the rows outside the memories and halos, final overflow 0.0997.
+- Clock tree: 3,749 hold buffers, 69.9% of the core after repair, setup +17.6 ps.
+- Global route: 30,908 tracks over on 5,109 gcell edges after the first routes, 11 edges one track over the derated capacity at the end (10 on M6), and 9 after repair. The tightest area, (73.0, 78.7) um, was 98% of what detailed routing can fill.
+- Slack on the global routes: setup +11.6 ps at SS, hold +16.8 ps at SS and +10.0 ps at FF.
+
+The congestion map was hot along the pin edges of both scale memories and at the mouths of the channel between them, and the middle band under its screen was the coolest part of the core. Every edge left over was an M6 edge over a memory's pin edge. Above a memory M1 to M4 are blocked, so M6 is the only horizontal layer there. Two kinds of net meet at the south scale memory's pin edge (x 70.1 um, y 23 to 33 um):
+
+- Each of the 256 write-data bits runs from one scale memory's pins to the other's, 76 um apart. Their trunks run north to south along the pin edge and step onto the pins over M6.
+- The flops east of the memory that take the input memories' read data, scan links and gated clock trunks reach west over the memory on M6.
+
+Changes
+-------
+
+Each change went into the next trial with the cause it answers. "Edges" counts the gcell edges over the derated capacity after the first routes and at the end of the stage, each one track over. Timing is at the end of the stage, setup at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - cause
+     - edges
+     - setup, hold (ps)
+   * - c1
+     - first trial
+     -
+     - 11, 9
+     - +11.6, +10.0
+   * - c2
+     - screen over the column east of the scale memories in place of the middle band
+     - hot pin edges, cool middle band
+     - 15, 15
+     - +14.7, +10.1
+   * - c3
+     - middle-band screen back, M6 straps every 10.8 um in place of 5.4
+     - the screened column became a hot corridor; M6 is the layer that overflows
+     - 11, 5
+     - +15.0, +10.1
+   * - c4
+     - M6 straps back, pairs at 114 um
+     - room east of the scale memories for their trunks
+     - 9, 5
+     - +15.0, +10.0
+   * - c5
+     - 6 um halo on the scale memories' pin side
+     - cells and hold buffers on the trunks' tracks
+     - 11, 3
+     - +12.5, +10.0
+   * - c6
+     - c5 with M6 straps every 10.8 um
+     - M6
+     - 4, 4
+     - +17.2, +10.0
+   * - c7
+     - c5 with the scale memories 6 um further west
+     - less logic west of the south scale memory to cross it
+     - 4, 1
+     - +13.4, +10.1
+   * - c8
+     - c7 with M6 straps every 10.8 um
+     - M6
+     - 3, 2
+     - +23.7, +10.0
+   * - c9
+     - c7 with the scale memories 3 um further west again
+     - as c7
+     - 11, 11
+     - +22.1, +10.1
+   * - c10
+     - c7 with the middle band's north edge at 0.66
+     - tightest area at the north scale memory's read pins, just outside the band
+     - 7, 1
+     - +11.5, +10.0
+   * - c11
+     - c10 with 4 um pin halos on the pairs, 14 um between the memories of a pair
+     - the leftover edge moved to the pairs' pin edges
+     - 10, 2
+     - +16.5, +10.1
+   * - c12
+     - c10 with 4 um pin halos on the east memories of the pairs only
+     - as c11, keeping the gap
+     - 10, 1
+     - +10.5, +10.0
+   * - c13
+     - c12 with M6 straps every 10.8 um
+     - M6
+     - 9, 1
+     - +11.1, +10.0
+   * - c14
+     - c12 with 4 um pin halos on the input memories
+     - the leftover edge moved to the input memories' read pins
+     - 6, 1
+     - +12.1, +10.1
+   * - c15
+     - pin halos on every memory but the snapshot memories, pair gap 14 um, M6 every 10.8 um
+     - all of the above
+     - 2, 1
+     - +24.5, +10.1
+   * - c16
+     - c15 with the release's M6 straps
+     - as c15
+     - 8, 8
+     - +13.2, +10.0
+   * - c17
+     - c15 with screens at the three spots where edges kept coming back
+     - see below
+     - 1, 1
+     - +11.3, +10.0
+   * - c18
+     - c16 with the same screens
+     - see below
+     - 0, 0
+     - +28.6, +8.6
+
+Two changes to the router's settings were tried on the clock-tree database of c4 and left out. An M6 adjustment of 0.15 in place of the platform's 0.25 cleared the overflow, but the router then read 0.6% of the die as more than detailed routing can fill (104% at (140.2, 102.6) um), so the overflow had only moved. Region adjustments over the memories lowered the resources there instead of raising them.
+
+From c7 on, every trial ended with one to eight edges, and small changes moved them between three spots: the channel's mouth at the north scale memory's read pins, the column beside the south input memory's read pins, and the run east of the south pair. Straps on M6 every 10.8 um added 8.5% to M6's resources but did not change the count (c6, c8, c13, c17). A screen at 55% over each of the three spots (c17, c18) keeps placement from filling them. With the release's grid, c18 ended with no edge over capacity, both after the first routes and after repair, and its tightest area was 96% of what detailed routing can fill.
+
+Result
+------
+
+The derivative takes c18: input memories on the centre line, scale memories at 29.5 um, pairs at 114 um with 14 um between their memories, a 6 um pin halo on the scale memories and 4 um on the input and pair memories, the middle band screened up to 0.66 of the height and the three spots above, all at 55%, a density of 0.70, and the release's power grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - release 1.0 (r10)
+     - first trial (c1)
+     - c18
+   * - core (um)
+     - 204.444 x 136.080
+     - 184.680 x 123.120
+     - 184.680 x 123.120
+   * - starting utilization
+     - 53.26%
+     - 65.30%
+     - 65.30%
+   * - gcell edges over capacity after global route
+     - 31
+     - 9
+     - 0
+   * - tightest area at global route
+     -
+     - 98%
+     - 96%
+   * - hold buffers, tree and global route
+     -
+     - 4,509
+     - 4,575
+   * - setup at SS, global route (ps)
+     -
+     - +11.6
+     - +28.6
+   * - hold at FF, global route (ps)
+     -
+     - +10.0
+     - +8.6
+
+The trials ran with their settings in files outside the repository. Committed as ``compact/config.mk`` and ``compact/macro_places.tcl``, c18's settings gave the same placed DEF (md5 9e96e870...) in the derivative's own build folder.
+
+A first run of c5 put the wider halo on the west side of the scale memories, since a halo turns with its memory; it was stopped after placement and run again with the halo on the pin side.
+
+Not checked in these trials: detailed routing, the IR drop of the grids with M6 every 10.8 um (none was kept), and the chains' shift timing, which the global-route stage times but this record does not list.
