@@ -364,6 +364,30 @@ def check_pins(design, settings):
                 fail(f"pin {name} is on {layer}, outside {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}")
 
 
+def check_pin_order(design, path):
+    expected = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "pin":
+                expected.setdefault(words[1], []).append((words[3], words[2]))
+    x_min, y_min, x_max, y_max = design.die
+    placed = {}
+    for name, pin in design.pins.items():
+        if pin["special"] or pin["location"] is None:
+            continue
+        x, y = pin["location"]
+        distances = {"west": x - x_min, "east": x_max - x, "south": y - y_min, "north": y_max - y}
+        edge = min(distances, key=distances.get)
+        placed.setdefault(edge, []).append((y if edge in ("west", "east") else x, name, " ".join(sorted(pin["layers"]))))
+    for edge in sorted(set(expected) | set(placed)):
+        order = [(name, layer) for _, name, layer in sorted(placed.get(edge, []))]
+        if order != expected.get(edge, []):
+            index = next((index for index, (first, second) in enumerate(zip(order, expected.get(edge, [])))
+                          if first != second), min(len(order), len(expected.get(edge, []))))
+            fail(f"pin order on the {edge} edge differs from {os.path.basename(path)} at position {index}")
+
+
 def check_layers(design, settings):
     top = layer_number(TOP_SIGNAL_LAYER)
     if layer_number(settings["MAX_ROUTING_LAYER"]) > top:
@@ -546,6 +570,8 @@ def main():
         boxes = check_macros(placed, masters, core)
         check_keepouts(placed, masters, boxes)
     check_pins(placed, settings)
+    if settings.get("PIN_ORDER"):
+        check_pin_order(placed, settings["PIN_ORDER"])
     check_layers(placed, settings)
     check_scan(placed, masters, settings)
 

@@ -24,7 +24,8 @@ FLOW_SETTINGS = $(LAYOUT_SETTINGS) tools/layout_tools.mk
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(FUNC_SDC_FILE) \
   $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_TCL) $(MACRO_PLACES_TCL) $(PDN_TCL) $(POST_PDN_TCL)
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(PRE_GLOBAL_PLACE_TCL) \
-  $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
+  $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_IO_PLACEMENT_TCL) $(PIN_ORDER) \
+  $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 MODE_INPUTS = $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/modes.tcl
 CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(MODE_INPUTS) $(PRE_CTS_TCL) \
   $(POST_CTS_TCL) flow/scan_order.tcl flow/scan_chains.tcl
@@ -37,7 +38,7 @@ GDS_INPUTS = $(LAYOUT_DIR)/6_final.def $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_2201
 IR_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) $(LIBRARY_INPUTS) $(TYPICAL_LIB_LIST) $(LAYOUT_SETTINGS) flow/ir.tcl
 
 .PHONY: floorplan place cts global-route route finish gds ir layout-image floorplan-image route-image check-targets check-targets-bad \
-  check-targets-step-bad FORCE
+  check-targets-step-bad check-targets-pin-order-bad FORCE
 
 # FLOORPLAN
 # The flow copies the handed-in netlist and constraints, then builds the floorplan from them.
@@ -164,3 +165,12 @@ check-targets-step-bad: $(LAYOUT_DIR)/3_place.odb
 	@python3 flow/check_targets.py --floorplan $(LAYOUT_DIR)/grown_floorplan.def --placed $(LAYOUT_DIR)/3_place.def \
 	  > $(LAYOUT_DIR)/check_targets_step_bad.log 2>&1; status=$$?; cat $(LAYOUT_DIR)/check_targets_step_bad.log; \
 	test $$status -eq 1 && grep -q "starting utilization" $(LAYOUT_DIR)/check_targets_step_bad.log
+
+# A layout whose pins follow PIN_ORDER must fail the check against the same order with two pins swapped.
+check-targets-pin-order-bad: $(LAYOUT_DIR)/3_place.odb
+	@test -n "$(PIN_ORDER)" || { echo "check-targets-pin-order-bad: no PIN_ORDER in $(LAYOUT_CONFIG)"; exit 1; }
+	@PIN_ORDER=$(abspath tests/cases/pin_order_swapped.txt) python3 flow/check_targets.py \
+	  --floorplan $(LAYOUT_DIR)/2_floorplan.def --placed $(LAYOUT_DIR)/3_place.def \
+	  > $(LAYOUT_DIR)/check_targets_pin_order_bad.log 2>&1; status=$$?; cat $(LAYOUT_DIR)/check_targets_pin_order_bad.log; \
+	test $$status -eq 1 && grep -q "pin order on the west edge differs from pin_order_swapped.txt" \
+	  $(LAYOUT_DIR)/check_targets_pin_order_bad.log

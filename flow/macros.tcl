@@ -42,6 +42,18 @@ proc place_memory {instance master_name x y {pin_halo ""}} {
     set pin_margin [expr {round($pin_halo * $dbu)}]
   }
   odb::dbBox_create $inst $pin_margin $margin $margin $margin
+
+  # Global routes ran trunks north to south over a memory's pin column and stepped onto the pins on M6,
+  # which overflowed there. A strip along the pin edge without M5 and M7 keeps the trunks outside, where
+  # the pins are reached on M4.
+  if {[info exists ::env(PIN_EDGE_STRIP)] && $::env(PIN_EDGE_STRIP) ne ""} {
+    set box [$inst getBBox]
+    set strip [expr {round($::env(PIN_EDGE_STRIP) * $dbu)}]
+    foreach layer {M5 M7} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
   set box [$inst getBBox]
   puts [format "macro %-16s %-20s MY at (%.3f, %.3f) to (%.3f, %.3f)" $instance $master_name \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
