@@ -11,7 +11,7 @@ COMPACT_SIGNOFF_CONFIG := signoff/tsd_compact.toml
 COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_ROOT) THREADS=$(THREADS) LAYOUT_CONFIG=$(COMPACT_CONFIG) \
   -o build/synth/tsd.v -o build/lib/summary.txt -o $(abspath $(COMPACT_ROOT))/build/lib/summary.txt
 
-.PHONY: compact compact-signoff-own compact-ci
+.PHONY: compact compact-signoff-own compact-ci compact-pin-order
 
 $(COMPACT_ROOT)/Makefile:
 	mkdir -p $(COMPACT_ROOT)/build/stamps $(COMPACT_LAYOUT_DIR)
@@ -32,6 +32,12 @@ compact-%: $(ECO_SYNTH_NETLIST) $(LIB_DIR)/summary.txt $(COMPACT_ROOT)/Makefile 
 
 compact: compact-gds compact-views compact-ir
 
+# The derivative's pins keep release 1.0's edges, layers and order, listed from its placed DEF.
+compact-pin-order: build/layout/3_place.def flow/pin_order.py
+	python3 flow/pin_order.py build/layout/3_place.def --halo $(MEMORY_HALO) \
+	  $(addprefix --lef ,$(filter %fakeregfile_64x64.lef %fakeregfile_128x64.lef %fakeram7_64x28.lef %fakeram7_64x256.lef,$(ADDITIONAL_LEFS))) \
+	  --output compact/pin_order.txt
+
 # OWN CHECKS ON THE DERIVATIVE
 # The release's own checks, with the patched sources as the reference of equivalence and simulation.
 COMPACT_OWN_ARGS = OWN_EQUIV_ARGS="--rtl $(abspath $(ECO_SRC))/rtl --stages $(abspath $(ECO_SYNTH_DIR))/stages" \
@@ -42,6 +48,6 @@ compact-signoff-own: compact-gds compact-views
 
 # CONTINUOUS INTEGRATION
 # The derivative through detailed placement, its target checks, and the early sign-off of its placement.
-compact-ci: compact-check-targets compact-check-targets-step-bad
+compact-ci: compact-check-targets compact-check-targets-step-bad compact-check-targets-pin-order-bad
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_LAYOUT_DIR)/3_place.def -j $(THREADS) \
 	  --out build/signoff/ci_compact_early

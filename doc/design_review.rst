@@ -206,7 +206,7 @@ The plan for the compact derivative (release 1.2) was read against the requireme
      - The plan took the 65% outline as 18% less area, but the memories and their halos take about 6,420 um2 in either outline. The rows for logic shrink from about 21,400 to 16,300 um2, so the cells after scan insertion fill about 62% of them at the start and the release's final 11,005 um2 would fill 68%. The release's density of 0.62 with its 45% screen over the middle band cannot place that, and the first global route would never exist.
      - serious
      - The rows outside the memories and halos are budgeted. The first trial places at a density of 0.70 with the middle band at 55%, and the band, the pair spacing, the pin halos and the screens are set from the trials' congestion maps. Detailed routing starts only with no gcell edge over capacity. A floorplan that cannot route at 65% falls back to the next grid step as a listed miss.
-     - run r12 (trials c1 to c18) and the derivative's sign-off
+     - run r12 (trials c1 to c25) and the derivative's sign-off
    * - C2
      - The locked goal ``die_area_um2`` at most 24,200 is a ceiling only. It does not pin the aspect, and it leaves no room for the next grid step (24,914 um2) if 65% does not route.
      - minor
@@ -215,5 +215,5 @@ The plan for the compact derivative (release 1.2) was read against the requireme
    * - C3
      - The plan's base of 14,745 um2 is the 53% target applied to the release core, not a measured figure. Snapped to the site grid, exact 3:2 starts at 65.2% and 65.0% needs an aspect of 1.504, so a check of exactly 65% and 3:2 would reject both.
      - minor
-     - The outline comes from the derivative's measured area, 65.30% on 184.680 x 123.120 um (exact 3:2). The check holds 65.3% within 1.12 points and the aspect of 1.5 within 0.013, half of what one step of the 60-site by 8-row grid changes.
+     - The outline comes from the derivative's measured area: 65.30% on the exact 3:2 core of 184.680 x 123.120 um, and 65.0% on the widest core under the ceiling, 185.544 x 123.120 um (aspect 1.507, die 24,196 um2), which the derivative keeps. The check holds 65.0% and the aspect of 1.5 each within half of what one step of the 60-site by 8-row grid changes.
      - ``make compact-check-targets``, and ``make compact-check-targets-step-bad``, which needs the check to fail on an outline one step larger
