@@ -10,7 +10,7 @@ set height [expr {double([$core dy]) / $dbu}]
 set halo $::env(MEMORY_HALO)
 set pair_spacing $::env(MACRO_PAIR_SPACING)
 
-proc place_memory {instance master_name x y {pin_halo ""}} {
+proc place_memory {instance master_name x y {wider_halos {}}} {
   global block dbu core_x core_y halo
   set matches {}
   foreach inst [$block getInsts] {
@@ -35,25 +35,15 @@ proc place_memory {instance master_name x y {pin_halo ""}} {
   $inst setLocation $x_dbu $y_dbu
   $inst setPlacementStatus FIRM
   set margin [expr {round($halo * $dbu)}]
-  # A wider halo on the pin side keeps cells off a memory's pin field. The halo turns with the memory,
-  # so the pin side is the master's west side.
-  set pin_margin $margin
-  if {$pin_halo ne ""} {
-    set pin_margin [expr {round($pin_halo * $dbu)}]
+  # A wider halo keeps cells off a memory's pin field or a corner that its wires turn. The halo is
+  # given in the master's frame, so once mirrored the east side is the master's west side.
+  foreach side {east south west north} {
+    set margins($side) $margin
   }
-  odb::dbBox_create $inst $pin_margin $margin $margin $margin
-
-  # Global routes ran trunks north to south over a memory's pin column and stepped onto the pins on M6,
-  # which overflowed there. A strip along the pin edge without M5 and M7 keeps the trunks outside, where
-  # the pins are reached on M4.
-  if {[info exists ::env(PIN_EDGE_STRIP)] && $::env(PIN_EDGE_STRIP) ne ""} {
-    set box [$inst getBBox]
-    set strip [expr {round($::env(PIN_EDGE_STRIP) * $dbu)}]
-    foreach layer {M5 M7} {
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
-    }
+  foreach {side width} $wider_halos {
+    set margins($side) [expr {round($width * $dbu)}]
   }
+  odb::dbBox_create $inst $margins(east) $margins(south) $margins(west) $margins(north)
   set box [$inst getBBox]
   puts [format "macro %-16s %-20s MY at (%.3f, %.3f) to (%.3f, %.3f)" $instance $master_name \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
