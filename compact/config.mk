@@ -15,6 +15,9 @@ export CORE_HEIGHT = 123.120
 export CORE_AREA = 2.16 2.16 187.704 125.280
 export DIE_AREA = 0 0 189.864 127.440
 export MACRO_PLACES_TCL = $(abspath compact/macro_places.tcl)
+# um of halo on the side of each scale memory that faces the channel between them, whose corners the
+# north scale memory's read-data wires turn
+export SCALE_CHANNEL_HALO = 3.0
 # um between the memories of a pair. The west memory faces its pins into the gap, which holds their pin
 # logic and hold buffers behind the wider pin halo.
 export MACRO_PAIR_SPACING = 14

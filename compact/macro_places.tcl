@@ -2,7 +2,7 @@
 # Input memories sit flush with the west edge, one on each side of the centre line. Every memory gets a
 # wider halo on its pin side (east, once mirrored): the global routes of the first trials overflowed
 # at the pin fields, where the pin logic, the hold buffers and the wires into the pins met.
-set pin_halo 4.0
+set pin_halo [list east 4.0]
 place_memory u_orig_ram fakeregfile_64x64 0 [expr {$height / 2 + $halo}] $pin_halo
 place_memory u_pred_ram fakeregfile_64x64 0 [expr {$height / 2 - $halo - $buffer_height}] $pin_halo
 
@@ -13,8 +13,9 @@ place_memory u_pred_ram fakeregfile_64x64 0 [expr {$height / 2 - $halo - $buffer
 # pin edge, which gets 6 um of halo. The column is kept to 17 um, since the logic west of the south
 # scale memory sends its wires over the memory on M6, the only horizontal layer above it.
 set scale_x 29.5
-place_memory u_scale_fwd_ram fakeram7_64x256 $scale_x [expr {$height - $scale_height}] 6.0
-place_memory u_scale_inv_ram fakeram7_64x256 $scale_x 0 6.0
+set channel_halo $::env(SCALE_CHANNEL_HALO)
+place_memory u_scale_fwd_ram fakeram7_64x256 $scale_x [expr {$height - $scale_height}] [list east 6.0 south $channel_halo]
+place_memory u_scale_inv_ram fakeram7_64x256 $scale_x 0 [list east 6.0 north $channel_halo]
 
 # EAST HALF
 # The pairs stand 49 um east of the scale memories, which leaves the quantizer lanes and the register

@@ -1,12 +1,12 @@
 r12: compact derivative, floorplan trials at 65%
 ===============================================
 
-The compact derivative (release 1.2) lays out release 1.1's function, the patched RTL synthesized from scratch at two lanes, on an outline sized for 65% starting utilization. Its settings are ``compact/config.mk`` and ``compact/macro_places.tcl``, and it runs the release's stages in ``build/compact``. This record covers the 25 placement and global-route trials that set its floorplan. Every trial ran floorplan, placement, clock tree and the global-route stage (with its repair) on 8 threads, in about six minutes, and none ran detailed routing.
+The compact derivative (release 1.2) lays out release 1.1's function, the patched RTL synthesized from scratch at two lanes, on an outline sized for 65% starting utilization. Its settings are ``compact/config.mk`` and ``compact/macro_places.tcl``, and it runs the release's stages in ``build/compact``. This record covers the 28 placement and global-route trials that set its floorplan. Every trial ran floorplan, placement, clock tree and the global-route stage (with its repair) on 8 threads, in about six minutes, and none ran detailed routing.
 
 Outline
 -------
 
-The floorplan stage measured 65.30% on a core of 184.680 x 123.120 um, which is exact 3:2, 3,420 sites by 456 rows. With the release's margin of 2.16 um the die is 189.000 x 127.440 um, 24,086 um2, against 29,310 um2 for release 1.x. The trials c1 to c24 ran on this outline. The derivative keeps the widest core under the locked ceiling of 24,200 um2 instead, 185.544 x 123.120 um (3,436 sites), which starts at 65.0% with an aspect of 1.507 and has a die of 189.864 x 127.440 um, 24,196 um2 (trial c25 below). The next outline of the 60-site by 8-row grid, one step larger (188.784 x 125.280 um), has a die of 25,026 um2. The target check holds 65.0% within half of what one step changes, and it fails on an outline one step larger (``make compact-check-targets-step-bad``).
+The floorplan stage measured 65.30% on a core of 184.680 x 123.120 um, which is exact 3:2, 3,420 sites by 456 rows. With the release's margin of 2.16 um the die is 189.000 x 127.440 um, 24,086 um2, against 29,310 um2 for release 1.x. The trials c1 to c24 ran on this outline. The derivative keeps the widest core under the locked ceiling of 24,200 um2 instead, 185.544 x 123.120 um (3,436 sites), which starts at 65.0% with an aspect of 1.507 and has a die of 189.864 x 127.440 um, 24,196 um2 (trials c25 to c28 below). The next outline of the 60-site by 8-row grid, one step larger (188.784 x 125.280 um), has a die of 25,026 um2. The target check holds 65.0% within half of what one step changes, and it fails on an outline one step larger (``make compact-check-targets-step-bad``).
 
 First trial
 -----------
@@ -151,17 +151,32 @@ Each change went into the next trial with the cause it answers. "Edges" counts t
      - one edge left, and 0.86 um of width to spare under the ceiling
      - 0, 0
      - +36.5, +10.2
+   * - c26
+     - c25 with the strips made once the power grid stands
+     - sign-off's drop on c25 was 2.63% at a reconstruction memory, since the grid leaves out its M5 straps under a strip
+     - 1, 1
+     - +11.0, +10.0
+   * - c27
+     - c26 with a 4 um halo on the sides of the scale memories that face the channel
+     - the edge left over was at the corner that the north scale memory's read-data wires turn
+     - 1, 1
+     - +13.9, +10.0
+   * - c28
+     - c26 with that halo at 3 um
+     - as c27
+     - 0, 0
+     - +37.6, +10.0
 
 Two changes to the router's settings were tried on the clock-tree database of c4 and left out. An M6 adjustment of 0.15 in place of the platform's 0.25 cleared the overflow, but the router then read 0.6% of the die as more than detailed routing can fill (104% at (140.2, 102.6) um), so the overflow had only moved. Region adjustments over the memories lowered the resources there instead of raising them.
 
 From c7 on, every trial ended with one to eight edges, and small changes moved them between three spots: the channel's mouth at the north scale memory's read pins, the column beside the south input memory's read pins, and the run east of the south pair. Straps on M6 every 10.8 um added 8.5% to M6's resources but did not change the count (c6, c8, c13, c17). A screen at 55% over each of the three spots (c17, c18) keeps placement from filling them. With the release's grid, c18 ended with no edge over capacity, both after the first routes and after repair, and its tightest area was 96% of what detailed routing can fill. Committed as the derivative's own settings, c18 gave the same placed DEF (md5 9e96e870...) in its own build folder (c19).
 
-c18 still placed the pins by the flow's own pin placement, whose order differs from release 1.x's on all three edges. ``flow/pin_order.tcl`` now places every pin ahead of the flow's pin placement, on the same edge and layer and in the same order as ``compact/pin_order.txt``, which ``flow/pin_order.py`` writes from release 1.0's placed DEF. Each edge is cut at the die's and the core's ends and at the memory spans that its pins keep clear of, and each pin takes the same share of its piece. Where a piece has too few tracks, the pins in excess move on in order: 24 of the 156 macroblock pins that stand north of the input memories in release 1.x stand south of them here. A first try of the script as a hook after the flow's pin placement (c20) changed nothing, since the flow writes its database before that hook. With the release's order the channel's mouths and the scale memory's pin edge overflowed again (c21). Keeping M5 and M7 free along the pin edges (c22), lighter screens (c23) and the wider core (c25) brought the count back to none.
+c18 still placed the pins by the flow's own pin placement, whose order differs from release 1.x's on all three edges. ``flow/pin_order.tcl`` now places every pin ahead of the flow's pin placement, on the same edge and layer and in the same order as ``compact/pin_order.txt``, which ``flow/pin_order.py`` writes from release 1.0's placed DEF. Each edge is cut at the die's and the core's ends and at the memory spans that its pins keep clear of, and each pin takes the same share of its piece. Where a piece has too few tracks, the pins in excess move on in order: 26 of the 156 macroblock pins that stand north of the input memories in release 1.x stand south of them here. A first try of the script as a hook after the flow's pin placement (c20) changed nothing, since the flow writes its database before that hook. With the release's order the channel's mouths and the scale memory's pin edge overflowed again (c21). Keeping M5 and M7 free along the pin edges (c22), lighter screens (c23) and the wider core (c25) brought the count back to none. The strips of c25 were made with the memories, before the power grid, and the grid then left out the M5 straps under them. Sign-off's drop on c25's routed layout reached 2.63% on VDD at the south reconstruction memory, against 2% allowed, so the strips are now made once the grid stands (c26). That moved the placement, and the corner of the channel at the north scale memory's read pins overflowed again by one track, until a 3 um halo on the scale memories' channel sides left the wires room to turn it (c28).
 
 Result
 ------
 
-The derivative takes c25: a core of 185.544 x 123.120 um, input memories on the centre line, scale memories at 29.5 um, pairs at 114 um with 14 um between their memories, a 6 um pin halo on the scale memories and 4 um on the input and pair memories, M5 and M7 free of signals along 1.2 um of each pin edge, the pins in release 1.x's order, the middle band screened up to 0.66 of the height and the three spots above, all at 65%, a density of 0.70, and the release's power grid.
+The derivative takes c28: a core of 185.544 x 123.120 um, input memories on the centre line, scale memories at 29.5 um, pairs at 114 um with 14 um between their memories, a 6 um pin halo on the scale memories and 4 um on the input and pair memories, a 3 um halo on the scale memories' channel sides, M5 and M7 free of signals along 1.2 um of each pin edge (made once the grid stands), the pins in release 1.x's order, the middle band screened up to 0.66 of the height and the three spots above, all at 65%, a density of 0.70, and the release's power grid.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +184,7 @@ The derivative takes c25: a core of 185.544 x 123.120 um, input memories on the 
    * -
      - release 1.0 (r10)
      - first trial (c1)
-     - c25
+     - c28
    * - core (um)
      - 204.444 x 136.080
      - 184.680 x 123.120
@@ -189,18 +204,18 @@ The derivative takes c25: a core of 185.544 x 123.120 um, input memories on the 
    * - tightest area at global route
      -
      - 98%
-     - 102%
+     - 103%
    * - setup at SS, global route (ps)
      -
      - +11.6
-     - +36.5
+     - +37.6
    * - hold at FF, global route (ps)
      -
      - +10.0
-     - +10.2
+     - +10.0
 
-The trials ran with their settings in files outside the repository, and the committed settings are c25's.
+The trials ran with their settings in files outside the repository, and the committed settings are c28's.
 
 A first run of c5 put the wider halo on the west side of the scale memories, since a halo turns with its memory; it was stopped after placement and run again with the halo on the pin side.
 
-Not checked in these trials: detailed routing, the IR drop of the grids with M6 every 10.8 um (none was kept), and the chains' shift timing, which the global-route stage times but this record does not list. c25's tightest area, at the north scale memory's south-east corner, is 102% of what detailed routing can fill, with no gcell edge over capacity.
+Not checked in these trials: detailed routing, the IR drop of the grids with M6 every 10.8 um (none was kept), and the chains' shift timing, which the global-route stage times but this record does not list. c28's tightest area, at the north scale memory's south-east corner, is 103% of what detailed routing can fill, with no gcell edge over capacity.
