@@ -129,7 +129,9 @@ RELEASE_LAYOUTS := build/layout/6_final.gds $(VIEW_FILES) build/layout/ir/ir.rpt
 signoff-layouts: $(LIB_DIR)/summary.txt $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
 	@$(call SIDE_BY_SIDE,$(RELEASE_LAYOUTS),compact,signoff_compact)
 
-# A derivative passes the sources it was built from.
+# A derivative passes the sources it was built from, and the files that its view check must take as
+# they are, since options that keep make from remaking a file do not reach a make call of a recipe.
+OWN_MAKE_FLAGS ?=
 OWN_EQUIV_ARGS ?=
 OWN_FOURSTATE_ARGS ?=
 OWN_THROUGHPUT_ARGS ?=
@@ -144,6 +146,6 @@ signoff-own: build/layout/6_final.gds
 	THREADS=$(THREADS) tools/equiv.sh --layout --netlist build/layout/6_final.v $(OWN_EQUIV_ARGS) || failed="$$failed equivalence"; \
 	tools/fourstate.sh $(OWN_FOURSTATE_ARGS) || failed="$$failed four-state"; \
 	tools/throughput.sh $(OWN_THROUGHPUT_ARGS) || failed="$$failed throughput"; \
-	$(MAKE) --no-print-directory views-check || failed="$$failed views"; \
+	$(MAKE) --no-print-directory $(OWN_MAKE_FLAGS) views-check || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "signoff-own: failed:$$failed"; exit 1; fi; \
 	echo "signoff-own: all own checks passed"

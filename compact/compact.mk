@@ -8,8 +8,11 @@ COMPACT_ROOT := $(COMPACT_DIR)/root
 COMPACT_LAYOUT_DIR := $(COMPACT_DIR)/layout
 COMPACT_DESIGN := $(COMPACT_DIR)/design.json
 COMPACT_SIGNOFF_CONFIG := signoff/tsd_compact.toml
+# The folder's build/synth is the patched synthesis, which its own rules must never remake from the
+# release sources, so every make call there is told to take it as it is.
+COMPACT_KEEP = -o build/synth/tsd.v -o build/lib/summary.txt -o $(abspath $(COMPACT_ROOT))/build/lib/summary.txt
 COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_ROOT) THREADS=$(THREADS) LAYOUT_CONFIG=$(COMPACT_CONFIG) \
-  -o build/synth/tsd.v -o build/lib/summary.txt -o $(abspath $(COMPACT_ROOT))/build/lib/summary.txt
+  $(COMPACT_KEEP)
 
 .PHONY: compact compact-signoff-own compact-ci compact-pin-order
 
@@ -43,8 +46,11 @@ compact-pin-order: build/layout/3_place.def flow/pin_order.py
 COMPACT_OWN_ARGS = OWN_EQUIV_ARGS="--rtl $(abspath $(ECO_SRC))/rtl --stages $(abspath $(ECO_SYNTH_DIR))/stages" \
   OWN_FOURSTATE_ARGS="--rtl $(abspath $(ECO_SRC))/rtl" OWN_THROUGHPUT_ARGS="--source $(abspath $(ECO_SRC))"
 
+# The routed files are taken as they are, as the ECO's view check does.
+COMPACT_FINAL = $(foreach file,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds,-o build/layout/$(file))
+
 compact-signoff-own: compact-gds compact-views
-	$(COMPACT_MAKE) signoff-own $(COMPACT_OWN_ARGS)
+	$(COMPACT_MAKE) $(COMPACT_FINAL) signoff-own $(COMPACT_OWN_ARGS) OWN_MAKE_FLAGS="$(COMPACT_KEEP) $(COMPACT_FINAL)"
 
 # CONTINUOUS INTEGRATION
 # The derivative through detailed placement, its target checks, and the early sign-off of its placement.
