@@ -3,7 +3,7 @@ Integration notes
 
 Hvar-TSD is delivered as one hardened partition. The chip holds four copies, one for each encoder pipeline. These notes are for the integrator. What is seen at the ports and registers is specified in the interface note.
 
-The notes cover releases 1.0, 1.1 and 1.2 (Hvar-TSD specification, section Releases). All three have the same ports, clocks and port budgets. Release 1.1 adds the TSIZE_BIAS register, and release 1.2 has the same function as 1.1. A part marked "release 1.1 and later" applies to both. Release 1.1 is an ECO on the routed layout of 1.0 and keeps its outline, pins, power grid and placement. The layout facts in these notes (pin edges, views, read-back, clocks, power grid and scan chains) are those of this shared layout, and the figures were measured on 1.0 unless a figure of 1.1 is given. They do not cover release 1.2, which has a smaller outline.
+The notes cover releases 1.0, 1.1 and 1.2 (Hvar-TSD specification, section Releases). All three have the same ports, clocks and port budgets. Release 1.1 adds the TSIZE_BIAS register, and release 1.2 has the same function as 1.1. A part marked "release 1.1 and later" applies to both. Release 1.1 is an ECO on the routed layout of 1.0 and keeps its outline, pins, power grid and placement. The layout facts in these notes (pin edges, views, read-back, clocks, power grid and scan chains) are those of this shared layout, and the figures were measured on 1.0 unless a figure of 1.1 is given. They do not cover release 1.2, which has a smaller outline and a section of its own below.
 
 Views
 -----
@@ -243,6 +243,70 @@ Test
 - ``test_mode`` opens every clock gate and takes each reset from its pin. It is 0 in operation.
 - ``scan_en`` selects the scan inputs. It is 0 in operation and 1 while the chains shift, and its tree must settle within 943 ps of the pin.
 - Shift runs at 200 MHz on both clocks, which stay asynchronous to each other.
+
+Release 1.2, compact outline
+----------------------------
+
+Release 1.2 is a hardened partition of its own, with release 1.1's function, ports, clocks, port budgets and registers, on a smaller outline. Everything in the sections above that is not a figure of the layout holds for it as well. Its views are built by ``make compact-views`` under ``build/compact/layout/views/`` and checked by ``make compact-views-check``, with the same files and checks as release 1.0's. Its figures come from run r13.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - release 1.2
+     - release 1.0 and 1.1
+   * - die
+     - 189.864 x 127.440 um (24,196 um2)
+     - 208.764 x 140.400 um (29,310 um2)
+   * - core
+     - 185.544 x 123.120 um, 2.16 um inside the die
+     - 204.444 x 136.080 um, 2.16 um inside the die
+   * - M9 supply straps
+     - 17 each of VDD and VSS
+     - 19 each
+
+Pins
+~~~~
+
+Every pin is on the same edge and layer as in release 1.x, and the pins of each edge follow each other in the same order, spread over the shorter edges. Positions differ, so the top must take them from the abstract (``views/tsd.lef``) or from ``compact/pin_order.txt`` and the placed DEF, not from release 1.x.
+
+- West edge (M4): the 163 macroblock pins keep clear of the input memories and their halos, which span 31.7 to 95.7 um from the south edge. 33 of them stand south of the memories, against 7 in release 1.x, because the stretch north of them is shorter.
+- East edge (M4): reconstruction pins from 2.2 to 18.7 um, context pins from 65.6 to 74.2 um and level pins from 110.7 to 126.6 um, counted from the south edge.
+- South edge (M5): register, clock, reset and test pins between the south scale memory and the south reconstruction memory, from 67.1 to 114.0 um from the west edge, and the scan pins over the rest of the edge, interleaved with them as in release 1.x.
+
+Power
+~~~~~
+
+The grid is release 1.x's: M9 and M8 straps 1.6 um wide with 1.6 um between a VDD and a VSS strap, each net every 10.8 um, M7 every 10.8 um, M6 every 5.4 um and M5 every 2.7 um. On the narrower core that gives 17 M9 straps of each net, the first VDD strap 2.0 um from the core's west edge. The trials of run r12 that spaced M6 every 10.8 um gave global routing no relief, so the release's spacing was kept, and the drop stays within the limit:
+
+- Sign-off's ``ir`` check, which charges each memory its model's power plus 1.5 mW: 1.72% (12.0 mV) on VDD and 1.68% (11.8 mV) on VSS at 74.7 mW, worst at the snapshot memories.
+- Our own IR stage (``make compact-ir``), with the specification's 1.5 mW a memory: 0.85% (5.9 mV) on VDD and 0.71% (4.9 mV) on VSS.
+
+Clocks
+~~~~~~
+
+The insertion delay is the mean arrival at the port registers from the clock pin, as sign-off measured it (run r13). The 333 port registers of ``clk`` lie within 12.6 ps of that mean at SS, 11.2 ps at TT and 9.9 ps at FF, and the 77 of ``reg_clk`` within 1.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 293.0 ps
+     - 215.9 ps
+     - 172.1 ps
+   * - ``reg_clk``
+     - 133.5 ps
+     - 98.7 ps
+     - 78.9 ps
+
+Test
+~~~~
+
+The 16 chains are cut as in release 1.x. Chains 0 to 14 hold 1,129 or 1,130 flops of ``clk`` each, as in release 1.1, chain 15 the 81 flops of ``reg_clk``, and ``build/compact/layout/scan_chains_cts.txt`` lists every chain in order.
 
 What rests on estimates
 -----------------------

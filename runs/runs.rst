@@ -126,3 +126,23 @@ One row a run that decided something. Timing is at the slow corner in mode ``fun
      - incremental global route of 903 nets
      - 0 router, 0 deck
      - die 29,310, cells 11,051
+   * - r12 compact floorplan
+     - 3982b71
+     - placement and global route, 28 trials of the derivative's floorplan
+     - 58,000 to 63,000 after the clock tree
+     - +10.5 to +37.6 (SS, global routes)
+     - 0
+     - +8.6 to +10.2 (FF, global routes)
+     - from 15 gcell edges one track over the adjusted capacity to none (c18, c25, c28)
+     - not routed
+     - die 24,086 (c1 to c24), 24,196 (c25 to c28)
+   * - r13 compact, release 1.2
+     - bb588db
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - 60,175 without fill, taps or memories (51,552 synthesis)
+     - +46.9 (SS)
+     - 0
+     - +11.5 (FF)
+     - none over capacity
+     - 0 router, 0 deck
+     - die 24,196, cells 10,997

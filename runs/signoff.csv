@@ -13,6 +13,20 @@ tsd,setup_slack_ns,0.02474
 tsd,synth_cells,51507
 tsd,timed_endpoints,88831
 tsd,wire_length_um,468700
+tsd-compact,bench_cycles_per_mb,303
+tsd-compact,cell_area_um2,10997.1
+tsd-compact,core_area_um2,22844.2
+tsd-compact,die_area_um2,24196.3
+tsd-compact,excepted_endpoints,40606
+tsd-compact,exceptions,25
+tsd-compact,hold_slack_ns,0.011535
+tsd-compact,max_delays_ns,0.943
+tsd-compact,period_ns,0.943
+tsd-compact,power_mw,74.6516
+tsd-compact,setup_slack_ns,0.046865
+tsd-compact,synth_cells,51552
+tsd-compact,timed_endpoints,88911
+tsd-compact,wire_length_um,450579
 tsd-eco1,bench_cycles_per_mb,303
 tsd-eco1,cell_area_um2,11051.3
 tsd-eco1,core_area_um2,27820.7

@@ -2,7 +2,9 @@
 
 Hvar-TSD is the luma transform-size decision unit of an H.264 High-profile inter encoder. For each 16x16 macroblock it forms the residual, runs both the 4x4 and the 8x8 integer transforms, quantizes, dequantizes and reconstructs both exactly, estimates the CABAC rate of both level sets from working context states, and picks the transform size and the luma coded-block pattern with the lowest Lagrangian cost. It streams the chosen levels to the entropy coder and the chosen reconstruction to the deblocking filter. It is one hardened partition on ASAP7 at 1.06 GHz (943 ps), with ten SRAM macros and two quantizer lanes.
 
-Release 1.1 adds the TSIZE_BIAS register, which leans the size choice towards one size per stream (`J8 + b < J4`), as a functional ECO on the routed database of release 1.0. The release 1.0 RTL, constraints, layout scripts and database stay as they were, and `eco/` holds the change as patches and ECO scripts. The Makefile includes the ECO's rules, so that `make signoff` and `make ci` run both, and the throughput script takes a source folder, with the release's as its default.
+Release 1.1 adds the TSIZE_BIAS register, which leans the size choice towards one size per stream (`J8 + b < J4`), as a functional ECO on the routed database of release 1.0. The release 1.0 RTL, constraints, layout scripts and database stay as they were, and `eco/` holds the RTL, model and bench change as patches, with the ECO scripts. The documents in `doc/` describe releases 1.0, 1.1 and 1.2 and say which release each part holds for.
+
+Release 1.2 is a compact derivative: release 1.1's function, synthesized from the patched sources and laid out from the start on an outline 17% smaller, for the four copies of the cost-down tape-out. `compact/` holds its settings, and it runs the release's layout, view and check rules in a build folder of its own, `build/compact`. The Makefile includes the ECO's and the derivative's rules, so that `make signoff` and `make ci` run all three.
 
 ![Floorplan](doc/images/floorplan.png)
 
@@ -12,8 +14,9 @@ The placed layout, drawn by `make floorplan-image`: registers coloured by unit, 
 
 | release | commit | what | sign-off run | verdict |
 |---|---|---|---|---|
-| 1.0 | 1387770 (tag v1.0) | the design as specified | r10, `signoff/tsd.toml` | SIGNOFF PASS |
-| 1.1 | 5edd884 (tag v1.1) | 1.0 with ECO 1, the transform-size bias (TSIZE_BIAS at 0x010), on the routed 1.0 database | r11, `signoff/tsd.toml` and `signoff/tsd_eco.toml` | SIGNOFF PASS for both |
+| 1.0 | 1387770 | the design as specified | r10, `signoff/tsd.toml` | SIGNOFF PASS |
+| 1.1 | 5edd884 | 1.0 with ECO 1, the transform-size bias (TSIZE_BIAS at 0x010), on the routed 1.0 database | r11, `signoff/tsd.toml` and `signoff/tsd_eco.toml` | SIGNOFF PASS for both |
+| 1.2 | bb588db | 1.1's function on a compact outline (die 24,196 um2), laid out from the start | r13, `signoff/tsd_compact.toml` | SIGNOFF PASS |
 
 ## Targets
 
@@ -59,11 +62,41 @@ The ECO's own sign-off (`signoff/tsd_eco.toml`) includes the same locked limits 
 
 ECO 1 on the routed layout, drawn by `make eco-image`: added cells red and the 16 new flops yellow, both drawn larger than they are, release cells left without loads orange, other cells dark grey. The change sits in the north half of the middle band, between the register unit, whose ungated leaves take the new flops, and the registers of the decision unit to the east.
 
+### Release 1.2
+
+The derivative's own sign-off (`signoff/tsd_compact.toml`) includes its locked limits, which repeat release 1.x's with the die-area goal at most 24,200 um2 in place of the frozen 29,310. The netlist is release 1.1's RTL with the ECO's patches, synthesized from scratch at two lanes, and the layout starts from the floorplan. Figures from run r13 (record in `runs/`), beside release 1.0's from r10.
+
+| target | limit | measured (r13) | release 1.0 (r10) |
+|---|---|---|---|
+| die area (goal) | at most 24,200 um2 | 24,196 um2, 189.864 x 127.440 um | 29,310 um2 |
+| starting utilization, outline | 65%, 3:2, long side east-west | 65.0% on a core of 185.544 x 123.120 um, aspect 1.507 | 53.26%, 3:2 |
+| global route | no gcell edge over capacity before detailed routing | none | 31 edges one track over |
+| setup, `func`, SS | slack at least 0 | +46.9 ps (WNS), TNS 0 (+136.6 ps at TT, +181.5 ps at FF) | +24.7 ps |
+| hold, `func`, FF | slack at least 0 | +11.5 ps, after the ECO stage repaired a miss of 6.2 ps (+19.8 ps at TT, +35.6 ps at SS) | +8.5 ps |
+| setup and hold, `shift` | slack at least 0 | setup +242.6 ps at SS, hold +11.5 ps at FF | +224.8 ps, +9.0 ps |
+| throughput | at most 320 | 303 at 2 lanes (sign-off's goal), 274 at 8 (`tools/throughput.sh`) | 303 at 2 lanes, 274 at 8 |
+| placed instances | about 50,000 | 60,175 (51,552 at synthesis) | 59,495 (51,507 at synthesis) |
+| pins | release 1.x's edge, layer and order | the same on every edge (`make compact-check-targets`) | |
+| static IR drop | at most 2% each rail | 1.72% on VDD and 1.68% on VSS at 74.7 mW, worst at the snapshot memories; 0.85% and 0.71% with 1.5 mW a memory (`make compact-ir`) | 1.75%; 0.76% with 1.5 mW a memory |
+| SLVT share | at most 32% of cells | 6.6% of 60,175, every register LVT | 8.5% |
+| cell list | nothing off the approved list | clean on all five netlists (`make compact-signoff-own`) | clean |
+| DRC, LVS, router | clean | 0 router violations, DRC and LVS pass | the same |
+| equivalence | final netlist equal to the patched RTL | proved by sign-off and by our own run | equal to the release RTL |
+| scan | 16 chains, 15 on `clk` within one flop | 1,129 to 1,130 flops on `clk`, 81 on `reg_clk`, shift simulation passes | 1,128 to 1,129 |
+| clock, port registers | within 5% of the period of the mean arrival | mean arrival 293 ps at SS; port registers of `clk` within 12.6 ps | 296 ps at SS, 11.2 ps |
+| coverage, mutants | 90% lines and branches; 85% and 70% killed | 99.85%, 99.60%; 28 of 30, 19 of 20 | 99.85%, 99.60%; 28 of 30, 19 of 20 |
+
+![Release 1.2](doc/images/compact.png)
+
+The compact layout, drawn by `make compact-floorplan-image` with the colours of the release's picture. The plan follows the same data flow on 17% less area: input memories at the west edge, scale memories in the west half with the forward transforms beside and between them, the level pair in the north-east behind the estimators, the reconstruction pair in the south-east, and the snapshot memories at the east edge by the context port. The black bands beside the memories' pins are the wider pin halos that global routing needed.
+
 ## Status
 
 The whole sign-off run r10 of release 1.0 gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable). Our own checks (`make signoff-own`: cell list on every netlist, SLVT share, floorplan and scan targets, scan shift simulation, equivalence of the final netlist, four-state reset run, throughput at 2 and 8 lanes, and the hand-off views with their read-back) all pass on the same layout. The commits after 1387770 change only documents and the recorded figures, and a run with the release bars on that layout, which compares the figures with the record, also gives SIGNOFF PASS (29 passed).
 
 Release 1.1 is commit 5edd884. In run r11, in a build folder that started empty, `make` rebuilt the release 1.0 layout with the same DEF checksum and the ECO on it, and `make signoff` gave SIGNOFF PASS for both configurations: 28 checks passed for `signoff/tsd.toml` (frozen, antenna, rebuilt, levels, faults and record not applicable) and 29 passed for `signoff/tsd_eco.toml`, frozen and goals included (antenna, rebuilt, levels, faults and record not applicable). Our own checks passed on both layouts (`make signoff-own`, `make eco-signoff-own`). The commits after 5edd884 add documents, the ECO picture with its script and rule, and the figures that the run recorded.
+
+Release 1.2 is commit bb588db. In run r13 the derivative's whole sign-off (`signoff/tsd_compact.toml`) gave SIGNOFF PASS: 28 checks passed, goals included, and frozen, antenna, rebuilt, levels, faults and record are not applicable. Our own checks (`make compact-signoff-own`) passed on the same layout. The floorplan came from the 28 trials of run r12. A fresh clone built the same placed DEF of the derivative in CI, and a build folder that started empty rebuilt release 1.0's and ECO 1's final DEFs byte for byte with the final scripts. The whole sign-off runs of release 1.0 and ECO 1 were not repeated for release 1.2: their layouts and configurations are unchanged since r11, and `--only lock,design` passed for both after the documents changed.
 
 The layout runs the stages of OpenROAD-flow-scripts from its own Makefile, with the block's floorplan, scan, power grid, clock-tree, repair and ECO steps as hooks (specification, section Layout flow; run r09). Shift mode times the `scan_en` tree, and the tree's fanout follows the slew at its loads. `make views` writes the hand-off views, and `make views-check` reads them back at a top level (integration notes).
 
@@ -81,7 +114,14 @@ Open or weak:
 - Release cells are dont_touch in the ECO, so the new loads on the held register address slow the crossing into `read_data`: shift mode's worst setup slack fell from +224.8 to +171.8 ps, against the 943 ps bound.
 - Sign-off's database reader cannot read the router's databases (schema 0.139 against 0.129), so the ECO's frozen table starts from the release's final DEF rather than its database.
 - In the bench's write in traffic, every macroblock in flight took the new value, so one that keeps the old value was allowed but not seen.
-- `duplicates` still shows much of the walk of `tsd_rate4` repeated in `tsd_rate8`, and port lists repeated in the bench and the test wrappers. The ECO's picture and chain-file code repeat parts of `flow/floorplan_image.py` and `flow/scan_order.tcl`, which stay as released.
+- `duplicates` still shows much of the walk of `tsd_rate4` repeated in `tsd_rate8`, and port lists repeated in the bench and the test wrappers. The ECO's picture and chain-file code now share their common parts with the release's scripts (`flow/layout_picture.py`, `flow/scan_chains.tcl`), with the release's and the ECO's outputs unchanged byte for byte.
+- Release 1.2 places 60,175 instances, 20% above the planned 50,000, with 4,261 hold buffers (2,726 at the clock tree, 876 at global routing and 659 in the ECO stage) against release 1.0's 3,623.
+- The derivative's global route has no gcell edge over capacity, but its tightest area, at the corner of the channel by the north scale memory's read pins, is 103% of what detailed routing can fill. Over the 28 trials the count moved by one to eight edges with small changes and no clear cause, so a change to the netlist or the settings may bring an edge back.
+- Exact 3:2 (184.680 x 123.120 um, 65.3%) left one edge over capacity, so the derivative takes the widest core under the ceiling, with an aspect of 1.507 and 4 um2 of the 24,200 um2 to spare.
+- The derivative keeps release 1.x's power grid. Its drop with sign-off's memory power is 1.72% on VDD, 0.28 points under the limit, at the snapshot memories.
+- Pin positions differ from release 1.x, though edges, layers and order do not, and 26 macroblock pins moved from north to south of the input memories.
+- A make call in the derivative's folder once synthesized the release sources into the patched synthesis folder, which its view check reached without the options that protect it. The Makefile now passes them on, the patched synthesis was made again and matches the signed-off netlist by checksum, and our own checks ran on the signed-off files.
+- The whole sign-off runs of release 1.0 and ECO 1 were not repeated for release 1.2 (see above).
 
 ## Use
 
@@ -89,9 +129,11 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs the model's tests; the sign-off command's lock, design, bench, mutant and coverage checks; the patched model's tests and the patched bench on the patched RTL (`make eco-ci`); the failing demonstration of the netlist-change derivation; the failing demonstrations of our own checks; synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks; the equivalence proof and scan shift simulation of the placed netlist; and the early sign-off on the placed DEF. It takes about 20 minutes.
+It runs the model's tests; the sign-off command's lock, design, bench, mutant and coverage checks; the patched model's tests and the patched bench on the patched RTL (`make eco-ci`); the failing demonstration of the netlist-change derivation; the failing demonstrations of our own checks; synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks; the equivalence proof and scan shift simulation of the placed netlist; and the early sign-off on the placed DEF. Beside these it places the compact derivative and runs its floorplan, pin-order and scan target check, their failing demonstrations, and its early sign-off (`make compact-ci`). It took 23 minutes on a fresh clone, with a whole sign-off running beside it.
 
-`make signoff` rebuilds everything to GDS, both the release 1.0 layout and the ECO on it, writes the hand-off views of both (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off of each configuration, which records its figures in `runs/signoff.csv`, and our own checks on each layout (about two and a half hours on 8 threads).
+`make signoff` rebuilds everything to GDS, the release 1.0 layout with the ECO on it and, side by side, the compact derivative, writes the hand-off views of all three (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off of each configuration, which records its figures in `runs/signoff.csv`, and our own checks on each layout (about three and a half hours on 8 threads).
+
+`make compact` lays out release 1.2 in `build/compact` (layout, views and IR drop), `make compact-signoff-own` runs our own checks on it, and any layout, view or check target of the release runs for the derivative with the prefix `compact-` (for example `make compact-global-route` or `make compact-check-targets`).
 
 `make eco-layout` applies ECO 1: it patches a copy of the sources under `build/eco/src`, synthesizes the patched RTL, derives the netlist change from it and the routed release netlist (`eco/derive_change.py`), and runs the ECO stage (`eco/eco_layout.tcl`) on a copy of the routed release database in `build/eco/layout`. `make eco-views eco-signoff-own` write and check the ECO's views and run our own checks on its layout.
 
@@ -103,14 +145,15 @@ Required tools: the `signoff` command, which is the project's sign-off, and the 
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface note, design review, integration notes |
+| `doc/` | specification, interface note, design review, integration notes, for releases 1.0 to 1.2 |
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | top-level testbench, four-state reset bench, memory models |
 | `model/` | bit-exact reference model and the vector generator |
 | `tests/cases/` | generated bench vectors and the bad inputs of our own checks |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | settings and hooks of the layout flow (OpenROAD-flow-scripts), restricted library, scan, views, pictures, own checks |
-| `signoff/` | sign-off configurations of release 1.0 and ECO 1, locked limits, pending items |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1 and the compact derivative, locked limits, pending items |
 | `runs/` | table of runs, records, recorded sign-off figures |
 | `tools/` | everything specific to the tools: synthesis script, command lines, tool README |
-| `eco/` | ECO 1: patches of the RTL, model, bench and documents, the netlist-change derivation and the layout ECO stage |
+| `eco/` | ECO 1: patches of the RTL, model and bench, the netlist-change derivation and the layout ECO stage |
+| `compact/` | release 1.2: the derivative's settings, memory places, pin order and make rules |
