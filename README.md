@@ -129,7 +129,7 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs the model's tests; the sign-off command's lock, design, bench, mutant and coverage checks; the patched model's tests and the patched bench on the patched RTL (`make eco-ci`); the failing demonstration of the netlist-change derivation; the failing demonstrations of our own checks; synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks; the equivalence proof and scan shift simulation of the placed netlist; and the early sign-off on the placed DEF. Beside these it places the compact derivative and runs its floorplan, pin-order and scan target check, their failing demonstrations, and its early sign-off (`make compact-ci`). It took 23 minutes on a fresh clone, with a whole sign-off running beside it.
+It runs the model's tests; the sign-off command's lock, design, bench, mutant and coverage checks; the patched model's tests and the patched bench on the patched RTL (`make eco-ci`); the failing demonstration of the netlist-change derivation; the failing demonstrations of our own checks; synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks; the equivalence proof and scan shift simulation of the placed netlist; and the early sign-off on the placed DEF. Beside these it places the compact derivative and runs its floorplan, pin-order and scan target check, their failing demonstrations, and its early sign-off (`make compact-ci`). It took 21 minutes on a fresh clone of b715c73.
 
 `make signoff` rebuilds everything to GDS, the release 1.0 layout with the ECO on it and, side by side, the compact derivative, writes the hand-off views of all three (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off of each configuration, which records its figures in `runs/signoff.csv`, and our own checks on each layout (about three and a half hours on 8 threads).
 
