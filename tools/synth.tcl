@@ -55,7 +55,10 @@ set_design_rules -same_polarity
 # insertion must connect it to scan_en, or shift stops behind every such gate.
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 32
 
-read_sdc -read_dir /opt/signoff $sdc
+# A derivative may add a file of its own after the constraints, separated by a comma.
+foreach file [split $sdc ,] {
+    read_sdc -read_dir /opt/signoff $file
+}
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages

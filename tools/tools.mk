@@ -1,4 +1,5 @@
 # TOOLS
+comma := ,
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 POPPY ?= poppy
@@ -9,10 +10,12 @@ THREADS ?= 4
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_NETLIST := $(SYNTH_DIR)/tsd.v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
-SYNTH_CMD = $(GATESYN) $(SYNTH_SCRIPT) $(LIB_DIR) $(FUNC_SDC) $(SYNTH_DIR) $(RTL)
+# The constraints that synthesis reads, comma-separated
+SYNTH_SDC ?= $(FUNC_SDC)
+SYNTH_CMD = $(GATESYN) $(SYNTH_SCRIPT) $(LIB_DIR) $(SYNTH_SDC) $(SYNTH_DIR) $(RTL)
 
 build/stamps/synth.sha: FORCE $(LIB_DIR)/summary.txt
-	@$(STAMP) $@ --text '$(SYNTH_CMD)' build/stamps/lib.sha $(SYNTH_SCRIPT) $(FUNC_SDC) $(RTL)
+	@$(STAMP) $@ --text '$(SYNTH_CMD)' build/stamps/lib.sha $(SYNTH_SCRIPT) $(subst $(comma), ,$(SYNTH_SDC)) $(RTL)
 
 # An SDC line that synthesis cannot run is only a warning (SDC-002), and a barred cell that is still
 # needed is only reported, so both end the stage here.
