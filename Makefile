@@ -40,6 +40,7 @@ BANNED_CASE := tests/cases/banned_cell.v
 -include flow/views.mk
 -include eco/eco.mk
 -include compact/compact.mk
+-include grade/grade.mk
 
 .PHONY: lib synth equiv-synth equiv-layout check-cells slvt check-banned
 

@@ -11,6 +11,9 @@ def main():
     parser.add_argument("design", help="design.json of the copy")
     parser.add_argument("--root", required=True, help="folder of the copy, relative to the project's root")
     parser.add_argument("--flow-config", help="flow settings of a derivative layout, in place of the release's")
+    parser.add_argument("--sdc", help="functional constraints of a derivative, in place of the release's")
+    parser.add_argument("--clock-period", action="append", default=[], metavar="PORT=NS",
+                        help="period and target of a clock of a derivative, in ns")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -37,6 +40,19 @@ def main():
         if not os.path.exists(args.flow_config):
             sys.exit(f"relocate_design: {args.flow_config} does not exist")
         design["flow"]["config"] = args.flow_config
+    if args.sdc:
+        if not os.path.exists(args.sdc):
+            sys.exit(f"relocate_design: {args.sdc} does not exist")
+        design["flow"]["sdc"] = [args.sdc]
+
+    # CLOCKS
+    for entry in args.clock_period:
+        port, _, value = entry.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not value:
+            sys.exit(f"relocate_design: cannot set the period of clock {entry}")
+        clocks[0]["period_ns"] = float(value)
+        clocks[0]["target_ns"] = clocks[0]["period_ns"]
 
     # The bench runs from the project's root and takes its case folder from a plus argument.
     cases = moved("tests/cases")

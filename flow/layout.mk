@@ -37,7 +37,7 @@ GDS_INPUTS = $(LAYOUT_DIR)/6_final.def $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_2201
   $(FLOW_SETTINGS)
 IR_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) $(LIBRARY_INPUTS) $(TYPICAL_LIB_LIST) $(LAYOUT_SETTINGS) flow/ir.tcl
 
-.PHONY: floorplan place cts global-route route finish gds ir layout-image floorplan-image route-image check-targets check-targets-bad \
+.PHONY: floorplan place cts global-route route finish gds ir endpoint-classes layout-image floorplan-image route-image check-targets check-targets-bad \
   check-targets-step-bad check-targets-pin-order-bad FORCE
 
 # FLOORPLAN
@@ -138,6 +138,20 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/6_final.def flow/config.mk flow/route_ima
 	  > $(LAYOUT_DIR)/route_image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/route_image.log; exit 1; }
 
 route-image: $(LAYOUT_DIR)/route.png
+
+# FAILING ENDPOINTS
+# Endpoints under ENDPOINT_SLACK_MAX (ps) in func mode at the slow corner, counted by unit and by path
+# class, on the placed database or on the stage named by ENDPOINT_STAGE.
+ENDPOINT_STAGE ?= 3_place
+ENDPOINT_SLACK_MAX ?= 0
+ENDPOINT_FILE = $(abspath $(LAYOUT_DIR))/endpoints_$(ENDPOINT_STAGE)
+
+endpoint-classes: $(LAYOUT_DIR)/$(ENDPOINT_STAGE).odb
+	ENDPOINT_STAGE=$(ENDPOINT_STAGE) ENDPOINT_SLACK_MAX=$(ENDPOINT_SLACK_MAX) ENDPOINT_REPORT=$(ENDPOINT_FILE).txt \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/endpoint_report.tcl) > $(ENDPOINT_FILE).log 2>&1 \
+	  || { tail -20 $(ENDPOINT_FILE).log; exit 1; }
+	python3 flow/endpoint_classes.py $(ENDPOINT_FILE).txt > $(ENDPOINT_FILE)_classes.txt
+	cat $(ENDPOINT_FILE)_classes.txt
 
 # TARGET CHECK
 check-targets: $(LAYOUT_DIR)/3_place.odb
