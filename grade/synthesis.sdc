@@ -1,4 +1,4 @@
-# Synthesis sizes its adders and products by its own estimate of the layout, which at 800 ps left
-# ripple-carry sums on paths that placement then missed. It keeps 50 ps of the core period more for
-# wires, the clock tree and repair, about what release 1.x lost from placement to sign-off.
-set_clock_uncertainty -setup 78 [get_clocks clk]
+# Synthesis sizes its sums and products by its own estimate of the layout. At 800 ps it built long
+# full-adder chains on paths that it timed with room to spare, and placement then took 50 to 100 ps more
+# on them (run r14). It keeps 100 ps of the core period more, so that such sums get a faster carry.
+set_clock_uncertainty -setup 128 [get_clocks clk]
