@@ -161,6 +161,9 @@ def read_def(path):
         for index, word in enumerate(words):
             if word == "LAYER":
                 pin["layers"].add(words[index + 1])
+                numbers = [int(value) for value in words[index + 2:index + 10] if re.fullmatch(r"-?\d+", value)]
+                if len(numbers) == 4:
+                    pin["size"] = (numbers[2] - numbers[0], numbers[3] - numbers[1])
             elif word in ("PLACED", "FIXED"):
                 pin["location"] = (int(words[index + 2]), int(words[index + 3]))
         design.pins[unescape(words[1])] = pin
@@ -388,6 +391,38 @@ def check_pin_order(design, path):
             fail(f"pin order on the {edge} edge differs from {os.path.basename(path)} at position {index}")
 
 
+def check_pin_positions(design, path):
+    listed = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "pin":
+                listed[words[3]] = (words[1], words[2], float(words[4]), float(words[5]), float(words[6]))
+    units = design.units
+    x_min, y_min, x_max, y_max = design.die
+    for name, pin in sorted(design.pins.items()):
+        if pin["special"]:
+            continue
+        if name not in listed:
+            fail(f"pin {name} is not in {os.path.basename(path)}")
+            continue
+        edge, layer, position, width, height = listed[name]
+        if pin["location"] is None:
+            continue
+        x, y = pin["location"]
+        distances = {"west": x - x_min, "east": x_max - x, "south": y - y_min, "north": y_max - y}
+        here = min(distances, key=distances.get)
+        along = (y if here in ("west", "east") else x) / units
+        size = tuple(value / units for value in pin.get("size", (0, 0)))
+        if here != edge or pin["layers"] != {layer} or abs(along - position) > 0.0005 \
+                or abs(size[0] - width) > 0.0005 or abs(size[1] - height) > 0.0005:
+            fail(f"pin {name} is at {along:.3f} um on the {here} edge on {' '.join(sorted(pin['layers']))}, "
+                 f"{size[0]:.3f} x {size[1]:.3f} um; {os.path.basename(path)} has {position:.3f} um on the {edge} "
+                 f"edge on {layer}, {width:.3f} x {height:.3f} um")
+    for name in sorted(set(listed) - set(design.pins)):
+        fail(f"pin {name} of {os.path.basename(path)} is missing")
+
+
 def check_layers(design, settings):
     top = layer_number(TOP_SIGNAL_LAYER)
     if layer_number(settings["MAX_ROUTING_LAYER"]) > top:
@@ -572,6 +607,8 @@ def main():
     check_pins(placed, settings)
     if settings.get("PIN_ORDER"):
         check_pin_order(placed, settings["PIN_ORDER"])
+    if settings.get("PIN_POSITIONS"):
+        check_pin_positions(placed, settings["PIN_POSITIONS"])
     check_layers(placed, settings)
     check_scan(placed, masters, settings)
 

@@ -37,8 +37,8 @@ GDS_INPUTS = $(LAYOUT_DIR)/6_final.def $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_2201
   $(FLOW_SETTINGS)
 IR_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) $(LIBRARY_INPUTS) $(TYPICAL_LIB_LIST) $(LAYOUT_SETTINGS) flow/ir.tcl
 
-.PHONY: floorplan place cts global-route route finish gds ir endpoint-classes layout-image floorplan-image route-image check-targets check-targets-bad \
-  check-targets-step-bad check-targets-pin-order-bad FORCE
+.PHONY: floorplan place cts global-route route finish gds ir ir-liberty endpoint-classes layout-image floorplan-image route-image check-targets check-targets-bad \
+  check-targets-step-bad check-targets-pin-order-bad check-targets-pin-position-bad FORCE
 
 # FLOORPLAN
 # The flow copies the handed-in netlist and constraints, then builds the floorplan from them.
@@ -132,6 +132,14 @@ $(LAYOUT_DIR)/ir/ir.rpt: build/stamps/ir.sha
 
 ir: $(LAYOUT_DIR)/ir/ir.rpt
 
+# The same analysis with each memory at its Liberty power in place of MEMORY_POWER.
+$(LAYOUT_DIR)/ir_liberty/ir.rpt: $(LAYOUT_DIR)/ir/ir.rpt
+	@mkdir -p $(LAYOUT_DIR)/ir_liberty
+	MEMORY_POWER= IR_DIR=$(abspath $(LAYOUT_DIR))/ir_liberty RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/ir.tcl \
+	  > $(LAYOUT_DIR)/ir_liberty/ir.log 2>&1 || { tail -20 $(LAYOUT_DIR)/ir_liberty/ir.log; exit 1; }
+
+ir-liberty: $(LAYOUT_DIR)/ir_liberty/ir.rpt
+
 # ROUTED LAYOUT AND CONGESTION PICTURES
 $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/6_final.def flow/config.mk flow/route_image.tcl
 	RESULTS_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -no_splash -exit flow/route_image.tcl \
@@ -179,6 +187,15 @@ check-targets-step-bad: $(LAYOUT_DIR)/3_place.odb
 	@python3 flow/check_targets.py --floorplan $(LAYOUT_DIR)/grown_floorplan.def --placed $(LAYOUT_DIR)/3_place.def \
 	  > $(LAYOUT_DIR)/check_targets_step_bad.log 2>&1; status=$$?; cat $(LAYOUT_DIR)/check_targets_step_bad.log; \
 	test $$status -eq 1 && grep -q "starting utilization" $(LAYOUT_DIR)/check_targets_step_bad.log
+
+# A layout whose pins stand at PIN_POSITIONS must fail the check against the same list with one pin moved.
+check-targets-pin-position-bad: $(LAYOUT_DIR)/3_place.odb
+	@test -n "$(PIN_POSITIONS)" || { echo "check-targets-pin-position-bad: no PIN_POSITIONS in $(LAYOUT_CONFIG)"; exit 1; }
+	@PIN_POSITIONS=$(abspath tests/cases/pin_positions_moved.txt) python3 flow/check_targets.py \
+	  --floorplan $(LAYOUT_DIR)/2_floorplan.def --placed $(LAYOUT_DIR)/3_place.def \
+	  > $(LAYOUT_DIR)/check_targets_pin_position_bad.log 2>&1; status=$$?; cat $(LAYOUT_DIR)/check_targets_pin_position_bad.log; \
+	test $$status -eq 1 && grep -q "pin ctx_data\[11\] is at 72.492 um on the east edge" \
+	  $(LAYOUT_DIR)/check_targets_pin_position_bad.log
 
 # A layout whose pins follow PIN_ORDER must fail the check against the same order with two pins swapped.
 check-targets-pin-order-bad: $(LAYOUT_DIR)/3_place.odb
