@@ -218,6 +218,20 @@ def check_supply_pins(macro, units, die, straps):
         print(f"supply pin {net}: {len(shapes)} shapes on {SUPPLY_LAYER}, {len(expected)} straps in the layout")
 
 
+def check_supply_reference(macro, reference):
+    for net in ("VDD", "VSS"):
+        ours = sorted(box for layer, box in macro["pins"].get(net, {"shapes": []})["shapes"])
+        theirs = sorted(box for layer, box in reference["pins"].get(net, {"shapes": []})["shapes"])
+        if not theirs:
+            fail(f"the reference abstract {reference['name']} has no supply pin {net}")
+        for box in sorted(set(theirs) - set(ours)):
+            fail(f"supply pin {net} of the reference has a shape at {box} that this abstract lacks")
+        for box in sorted(set(ours) - set(theirs)):
+            fail(f"supply pin {net} has a shape at {box} that the reference lacks")
+        if ours == theirs and theirs:
+            print(f"supply pin {net}: {len(ours)} shapes, the same as the reference")
+
+
 def check_obstructions(macro):
     width, height = macro["size"] or (0.0, 0.0)
     top = layer_number(TOP_BLOCKED_LAYER)
@@ -245,12 +259,15 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--pin-layers", nargs=2, default=("M4", "M5"), metavar=("EAST_WEST", "NORTH_SOUTH"))
+    parser.add_argument("--supply-reference", metavar="LEF",
+                        help="abstract of an earlier release, whose supply pins this one must keep exactly")
     args = parser.parse_args()
 
     settings = {"IO_PLACER_H": args.pin_layers[0], "IO_PLACER_V": args.pin_layers[1]}
     try:
         macro = read_abstract(args.lef)
         units, die, pins, straps = read_layout(args.layout)
+        reference = read_abstract(args.supply_reference) if args.supply_reference else None
     except (OSError, AttributeError, ValueError) as error:
         print(f"FAIL cannot read the inputs: {error}")
         return 1
@@ -258,6 +275,8 @@ def main():
         check_signal_pins(macro, units, die, pins, settings)
         check_supply_pins(macro, units, die, straps)
         check_obstructions(macro)
+    if reference is not None:
+        check_supply_reference(macro, reference)
     if failures:
         print(f"check_lef: {len(failures)} failures")
         return 1
