@@ -78,7 +78,7 @@ check-banned: $(LIB_DIR)/summary.txt
 SIGNOFF_CONFIG := signoff/tsd.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-release ci-model ci-function ci-flow ci-early
+.PHONY: ci ci-release ci-derivatives ci-model ci-function ci-flow ci-early
 
 # The release's steps and the derivative's placement run side by side once their common inputs stand.
 # Each side is a make call of its own, whose log is printed when it ends.
@@ -89,10 +89,14 @@ SIDE_BY_SIDE = mkdir -p build/logs; \
 	cat build/logs/$(3).log; exit $$status
 
 ci: $(LIB_DIR)/summary.txt $(ECO_SYNTH_NETLIST)
-	@$(call SIDE_BY_SIDE,ci-release,compact-ci,ci_compact)
+	@$(call SIDE_BY_SIDE,ci-release,ci-derivatives,ci_derivatives)
 	@echo "ci: all steps passed"
 
 ci-release: ci-model ci-function check-banned check-targets-bad ci-flow ci-early eco-ci eco-derive-bad
+
+# The compact derivative's and the speed grade's chains, side by side.
+ci-derivatives:
+	@$(call SIDE_BY_SIDE,compact-ci,grade-ci,ci_grade)
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -106,13 +110,13 @@ ci-early: build/layout/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def -j $(THREADS) --out build/signoff/ci_early
 
 # SIGN-OFF
-# The whole sign-off run of each configuration, release 1.0, ECO 1 and the compact derivative, which
-# records its figures in runs/signoff.csv, each followed by our own checks on its routed design. Every
-# check runs even after one fails, and the target fails if any did.
+# The whole sign-off run of each configuration, release 1.0, ECO 1, the compact derivative and the
+# speed grade, which records its figures in runs/signoff.csv, each followed by our own checks on its
+# routed design. Every check runs even after one fails, and the target fails if any did.
 LAYOUT_NETLISTS := $(SYNTH_NETLIST) build/layout/3_place.def build/layout/4_cts.def build/layout/5_route.def \
 	build/layout/6_final.def
 
-.PHONY: signoff signoff-layouts signoff-own
+.PHONY: signoff signoff-layouts derivative-layouts signoff-own
 
 signoff: signoff-layouts
 	@status=0; \
@@ -122,13 +126,18 @@ signoff: signoff-layouts
 	$(MAKE) --no-print-directory eco-signoff-own || status=1; \
 	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory compact-signoff-own || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory grade-signoff-own || status=1; \
 	exit $$status
 
-# Release 1.0 with its ECO, and the derivative, are independent layouts.
+# Release 1.0 with its ECO, the derivative and the speed grade are independent layouts.
 RELEASE_LAYOUTS := build/layout/6_final.gds $(VIEW_FILES) build/layout/ir/ir.rpt eco-views eco-ir
 
 signoff-layouts: $(LIB_DIR)/summary.txt $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
-	@$(call SIDE_BY_SIDE,$(RELEASE_LAYOUTS),compact,signoff_compact)
+	@$(call SIDE_BY_SIDE,$(RELEASE_LAYOUTS),derivative-layouts,signoff_derivatives)
+
+derivative-layouts:
+	@$(call SIDE_BY_SIDE,compact,grade grade-ir-liberty,signoff_grade)
 
 # A derivative passes the sources it was built from, and the files that its view check must take as
 # they are, since options that keep make from remaking a file do not reach a make call of a recipe.

@@ -22,7 +22,7 @@ GRADE_SYNTH_SDC ?= constraints/func.sdc,grade/synthesis.sdc
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_ROOT) THREADS=$(THREADS) LAYOUT_CONFIG=$(GRADE_CONFIG) \
   SYNTH_SDC=$(GRADE_SYNTH_SDC) -o build/lib/summary.txt -o $(abspath $(GRADE_ROOT))/build/lib/summary.txt
 
-.PHONY: grade grade-src
+.PHONY: grade grade-src grade-signoff-own grade-ci grade-ci-steps
 
 # PATCHED COPY
 build/stamps/grade_src.sha: $(ECO_DESIGN) FORCE
@@ -61,3 +61,41 @@ grade-%: $(GRADE_DESIGN) $(LIB_DIR)/summary.txt $(GRADE_ROOT)/Makefile FORCE
 	$(GRADE_MAKE) $*
 
 grade: grade-gds grade-views grade-ir
+
+# OWN CHECKS ON THE GRADE
+# The release's own checks run in the grade's folder on the grade's sources and layout. The grade adds
+# the abstract's supply pins against release 1.0's, and its drop target, with each memory at 1.5 mW and
+# at its Liberty power. The supply and drop checks must reject their bad cases.
+GRADE_FINAL = $(foreach file,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds,-o build/layout/$(file))
+GRADE_DROP_TARGET := 1.7
+GRADE_DROP_REPORTS = $(GRADE_LAYOUT_DIR)/ir/ir.rpt $(GRADE_LAYOUT_DIR)/ir_liberty/ir.rpt
+GRADE_LEF_CHECK = python3 flow/check_lef.py --lef $(GRADE_LAYOUT_DIR)/views/tsd.lef --def $(GRADE_LAYOUT_DIR)/6_final.def
+
+grade-signoff-own: grade-gds grade-views grade-ir grade-ir-liberty build/layout/views/tsd.lef
+	@failed=""; \
+	$(GRADE_MAKE) $(GRADE_FINAL) signoff-own OWN_MAKE_FLAGS="$(GRADE_FINAL)" || failed="$$failed release-checks"; \
+	$(GRADE_LEF_CHECK) --supply-reference build/layout/views/tsd.lef || failed="$$failed supply-pins"; \
+	$(GRADE_LEF_CHECK) --supply-reference tests/cases/supply_reference_moved.lef > $(GRADE_DIR)/supply_bad.log 2>&1 \
+	  && failed="$$failed supply-pins-bad"; \
+	grep -q "supply pin VDD has a shape at (200.96, 2.151, 202.56, 138.249) that the reference lacks" \
+	  $(GRADE_DIR)/supply_bad.log || failed="$$failed supply-pins-bad"; \
+	python3 flow/ir_target.py $(GRADE_DROP_REPORTS) --target $(GRADE_DROP_TARGET) || failed="$$failed drop"; \
+	python3 flow/ir_target.py $(GRADE_LAYOUT_DIR)/ir/ir.rpt --target 0.1 > $(GRADE_DIR)/drop_bad.log 2>&1 \
+	  && failed="$$failed drop-bad"; \
+	grep -q "^FAIL .*VDD drops" $(GRADE_DIR)/drop_bad.log || failed="$$failed drop-bad"; \
+	if [ -n "$$failed" ]; then echo "grade-signoff-own: failed:$$failed"; exit 1; fi; \
+	echo "grade-signoff-own: all own checks passed on the grade's layout"
+
+# CONTINUOUS INTEGRATION
+# The locked bench with its mutants and coverage on the grade's RTL, the grade's synthesis and placement
+# with the target checks and the early sign-off, within a time budget of its own (s).
+GRADE_CI_BUDGET := 1320
+
+grade-ci: $(GRADE_DESIGN)
+	timeout $(GRADE_CI_BUDGET) $(MAKE) --no-print-directory grade-ci-steps
+
+grade-ci-steps: grade-check-targets grade-check-targets-pin-position-bad
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out build/signoff/ci_grade_function
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_LAYOUT_DIR)/3_place.def -j $(THREADS) \
+	  --out build/signoff/ci_grade_early
