@@ -23,8 +23,11 @@ Releases
    * - 1.2
      - exactly that of 1.1, with the same RTL, ports, registers and clocks
      - a compact outline
+   * - 1.3
+     - exactly that of 1.1, with the pipeline changes of the speed grade in the RTL and ``clk`` at 800 ps (1.25 GHz)
+     - the outline and pins of releases 1.0 and 1.1, with a power grid of its own below M8
 
-The RTL, reference model and testbench of releases 1.1 and 1.2 are the committed sources with the ECO's patches (``eco/``) applied. A part of this specification that names no release holds for all three. A part marked "release 1.1 and later" holds for 1.1 and 1.2, and 1.0 does not have it.
+The RTL, reference model and testbench of releases 1.1, 1.2 and 1.3 are the committed sources with the ECO's patches (``eco/``) applied. The RTL of release 1.3 has the speed grade's patches (``grade/``) applied on top of that. A part of this specification that names no release holds for all four. A part marked "release 1.1 and later" holds for 1.1, 1.2 and 1.3, and 1.0 does not have it. A part marked "release 1.3" holds for that release only, and where it gives another figure for the same thing, such as the core period, a pipeline depth or a slot length, it replaces the unmarked text for release 1.3.
 
 Arithmetic
 ----------
@@ -242,6 +245,74 @@ The 4x4 estimator sets the rate. Its slot is 11 snapshot words loaded (12 cycles
 The lanes process groups of 16 coefficients that share one scale word: a 4x4 block, or a quarter of an 8x8 block in scan order. Groups alternate between the sizes. With ``QUANT_LANES`` lanes a group takes ``16 / QUANT_LANES`` cycles, so a macroblock takes 256 lane cycles at 2 lanes, 128 at 4 and 64 at 8. ``QUANT_LANES`` must be 2, 4 or 8 so that a group fills whole cycles and whole four-level memory words.
 
 With 2 lanes and ready outputs the output stage of n releases its halves about 80 cycles into the slot of n+1, and the front end of n+2 then needs about 256 + 30 cycles, so it writes its last 8x8 block about 45 cycles into the slot of n+2. The 8x8 estimator needs that block at cycle 12 + 192 = 204 of that slot, so the lanes never hold up the walk.
+
+Release 1.3 pipeline and slot budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This subsection holds for release 1.3. The speed grade shortens four paths for the 800 ps clock, and each change keeps the results of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - cycles added
+   * - quantizer lanes (``tsd_quant_lane``)
+     - The quantizer and the dequantizer each form four partial products, one for each four bits of the scale, and add them with the rounding offset in the following stage.
+     - none
+   * - input stage, ``D0`` (``tsd_input``)
+     - The differences are taken from the registered memory write data instead of the skid buffer select. Each square is formed in nibble parts, which a new pair-sum stage adds ahead of the beat sum.
+     - two, to the input's complete
+   * - decision (``tsd_decide``)
+     - ``lambda`` is copied one cycle after its select and is used from the partial products on, two cycles after start.
+     - none
+   * - reconstruction (``tsd_recon``)
+     - The sum of the eight squares of a row gets a stage of its own ahead of the quadrant accumulators.
+     - one, to the front end's done
+
+The two input cycles do not reach the front end. In the workload the input of a macroblock is complete 158 cycles before its front end starts at 2 lanes, and 45 or 46 cycles before at 8 lanes.
+
+The slot figures below were measured in the workload run of the testbench (``+test=workload +case=workload``) on the grade's RTL, and on release 1.1's RTL for comparison. Every macroblock after the first takes exactly these counts. The first starts its estimators together with the front end and waits for its first blocks, which lengthens its estimator slots.
+
+.. list-table:: Workload cycles
+   :header-rows: 1
+
+   * - count
+     - release 1.1, 2 lanes
+     - release 1.3, 2 lanes
+     - release 1.3, 8 lanes
+   * - input, start to complete
+     - 34
+     - 36
+     - 36
+   * - front end, start to done
+     - 301
+     - 302
+     - 165
+   * - 4x4 estimator, start to done
+     - 272
+     - 272
+     - 272
+   * - 8x8 estimator, start to done
+     - 301
+     - 302
+     - 270
+   * - decision, start to done
+     - 14
+     - 14
+     - 14
+   * - cycles a macroblock
+     - 303
+     - 304
+     - 274
+   * - margin under 320
+     - 17
+     - 16
+     - 46
+
+At 2 lanes the front end sets the rate, with 302 cycles and two more before its next start. The estimators start 44 cycles after the front end, and the 8x8 estimator waits until cycle 39 of its slot for the first 8x8 block. From then on it walks at the lanes' pace of one 8x8 block every 64 cycles and reaches the last block at cycle 231, the cycle in which that block is written. The lanes therefore hold up the 8x8 walk by 32 cycles (31 in release 1.1), which makes its slot as long as the front end's.
+
+At 8 lanes the front end writes the last 8x8 block 7 or 8 cycles into the estimators' slot, and the 8x8 estimator needs it at cycle 7 + 192 = 199. The lanes never hold up the walk, and the 4x4 estimator sets the rate at 272 cycles and two more.
 
 Memories
 --------
@@ -484,6 +555,8 @@ At the slow corner (SS, 0.63 V, 100 C) an LVT SDFHx1 has about 84 ps clock to ou
      - 2000 ps
 
 The ``ctx_`` port has 330 ps on our side in each direction, so its flops stand within a few microns of the east edge and ``ctx_ready`` comes straight from a flop.
+
+Release 1.3 keeps these shares at 800 ps, which leaves our side 440 ps of ``mb_``, 480 ps of ``lev_``, 400 ps of ``rec_`` and 280 ps of ``ctx_``, and ``rb_`` keeps its 2000 ps.
 
 Flops and clock buffers are LVT. SLVT is used only where placed timing needs it and is at most 32% of cells.
 
