@@ -34,7 +34,9 @@ def read_def(path):
                 if section == "COMPONENTS":
                     masters[statement[1]] = statement[2]
                 else:
-                    pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(statement))
+                    # Connections come first, ahead of the properties and wires, whose points look alike.
+                    connections = " ".join(statement).split(" + ")[0]
+                    pins = re.findall(r"\( (\S+) (\S+) \)", connections)
                     nets[statement[1]] = pins
             statement = []
     if not masters or not nets:

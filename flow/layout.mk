@@ -37,7 +37,7 @@ GDS_INPUTS = $(LAYOUT_DIR)/6_final.def $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_2201
   $(FLOW_SETTINGS)
 IR_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(SDC_FILE) $(LIBRARY_INPUTS) $(TYPICAL_LIB_LIST) $(LAYOUT_SETTINGS) flow/ir.tcl
 
-.PHONY: floorplan place cts global-route route finish gds ir ir-liberty endpoint-classes layout-image floorplan-image route-image check-targets check-targets-bad \
+.PHONY: floorplan place cts global-route route finish gds ir ir-liberty endpoint-classes hold-classes layout-image floorplan-image route-image check-targets check-targets-bad \
   check-targets-step-bad check-targets-pin-order-bad check-targets-pin-position-bad FORCE
 
 # FLOORPLAN
@@ -160,6 +160,11 @@ endpoint-classes: $(LAYOUT_DIR)/$(ENDPOINT_STAGE).odb
 	  || { tail -20 $(ENDPOINT_FILE).log; exit 1; }
 	python3 flow/endpoint_classes.py $(ENDPOINT_FILE).txt > $(ENDPOINT_FILE)_classes.txt
 	cat $(ENDPOINT_FILE)_classes.txt
+
+# HOLD BUFFERS
+# Counted by class after the clock tree, after routing and in the final database.
+hold-classes: $(LAYOUT_DIR)/6_final.def
+	for stage in 4_cts 5_route 6_final; do python3 flow/hold_classes.py $(LAYOUT_DIR)/$$stage.def || exit 1; done
 
 # TARGET CHECK
 check-targets: $(LAYOUT_DIR)/3_place.odb
