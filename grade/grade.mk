@@ -22,7 +22,7 @@ GRADE_SYNTH_SDC ?= constraints/func.sdc,grade/synthesis.sdc
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_ROOT) THREADS=$(THREADS) LAYOUT_CONFIG=$(GRADE_CONFIG) \
   SYNTH_SDC=$(GRADE_SYNTH_SDC) -o build/lib/summary.txt -o $(abspath $(GRADE_ROOT))/build/lib/summary.txt
 
-.PHONY: grade grade-src grade-signoff-own grade-ci grade-ci-steps
+.PHONY: grade grade-src grade-signoff-own grade-ci grade-ci-function grade-ci-layout
 
 # PATCHED COPY
 build/stamps/grade_src.sha: $(ECO_DESIGN) FORCE
@@ -87,15 +87,18 @@ grade-signoff-own: grade-gds grade-views grade-ir grade-ir-liberty build/layout/
 	echo "grade-signoff-own: all own checks passed on the grade's layout"
 
 # CONTINUOUS INTEGRATION
-# The locked bench with its mutants and coverage on the grade's RTL, the grade's synthesis and placement
-# with the target checks and the early sign-off, within a time budget of its own (s).
+# The locked bench with its mutants and coverage on the grade's RTL and, beside it, the grade's synthesis
+# and placement with the target checks and the early sign-off, within a time budget of their own (s).
 GRADE_CI_BUDGET := 1320
 
-grade-ci: $(GRADE_DESIGN)
-	timeout $(GRADE_CI_BUDGET) $(MAKE) --no-print-directory grade-ci-steps
+grade-ci: $(GRADE_DESIGN) $(GRADE_ROOT)/Makefile
+	@timeout $(GRADE_CI_BUDGET) bash -c '$(call SIDE_BY_SIDE,grade-ci-function,grade-ci-layout,ci_grade_layout)' \
+	  || { echo "grade-ci: failed or over $(GRADE_CI_BUDGET) s"; exit 1; }
 
-grade-ci-steps: grade-check-targets grade-check-targets-pin-position-bad
+grade-ci-function:
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out build/signoff/ci_grade_function
+
+grade-ci-layout: grade-check-targets grade-check-targets-pin-position-bad
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_LAYOUT_DIR)/3_place.def -j $(THREADS) \
 	  --out build/signoff/ci_grade_early
