@@ -217,3 +217,43 @@ The plan for the compact derivative (release 1.2) was read against the requireme
      - minor
      - The outline comes from the derivative's measured area: 65.30% on the exact 3:2 core of 184.680 x 123.120 um, and 65.0% on the widest core under the ceiling, 185.544 x 123.120 um (aspect 1.507, die 24,196 um2), which the derivative keeps. The check holds 65.0% and the aspect of 1.5 each within half of what one step of the 60-site by 8-row grid changes.
      - ``make compact-check-targets``, and ``make compact-check-targets-step-bad``, which needs the check to fail on an outline one step larger
+
+Speed-grade review
+------------------
+
+The plan for the 1.25 GHz speed grade (release 1.3) was read against the requirements, the whole plan, and the released specification, integration notes, README and run records. Nothing was run for it. Three findings are serious and two minor, and one figure of the plan was corrected: with a read of 240 ps, 25 ps of setup, 28 ps of uncertainty and about 30 ps of OCV, about 475 ps of an 800 ps cycle remain after a memory read, so the release's rule of at most one level of multiplexing ahead of the first flop stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The plan took the estimators as the limit of the throughput and the front-end stages as free. At 2 lanes the front end measured 300 cycles from start to done against 272 and 270 for the estimators, and the front end of n+2 starts only when the whole front end has finished n+1. About nine stages of fill and drain there give about 312 cycles, and a scale read that is not fetched a group ahead costs a cycle in each of the 32 groups (335). The lane analysis would still pass, since it checks only when the last 8x8 block is written.
+     - serious
+     - The slot budget of release 1.3 is measured stage by stage on the grade's RTL. The grade adds one cycle to the front end (the reconstruction's row sum) and none to the lanes or the estimators, so the front end takes 302 cycles and the workload 304 at 2 lanes, 16 under 320. The earlier start of the front end and the early scale fetch were therefore not needed, and more lanes were not either.
+     - the throughput script at 2 and 8 lanes (304 and 274), the bench's ``cycles_per_mb`` goal, and the specification's release 1.3 slot budget
+   * - G2
+     - A trial gate of -40 ps at placement on the release grid leaves no room. Release 1.x went from +44 ps placed to +24.7 ps signed off, its M5 straps alone cost 18 ps, and the grade's grid is to be redesigned. A netlist that just meets -40 ps would sign off near -31 to -60 ps.
+     - serious
+     - The trial places on the grade's own grid, again after each grid change, and the gate is +20 ps or better at SS with scan, clock gates, OCV and uncertainty in. The grade passed it at +24.1 ps with release 1.0's pins, and its RTL was frozen there.
+     - run r14 (placements t0 to t7)
+   * - G3
+     - The integration notes give the chip's top what is left of 2% after the partition's 1.75%, and each copy of the grade draws about 14% more. At the plan's 1.8% the partition and the top would sum to about 2.09%, and a redesigned grid might move the M8 and M9 straps, which are the abstract's supply pins.
+     - serious
+     - M8 and M9 stay exactly as in release 1.x. The grid below them is redesigned at the memories' pins (M5 straps widened, M7 every 5.4 um at half width), and the grade's drop is held to 1.7% on each rail by our own target beside sign-off's 2%. The integration notes give the new current of a copy.
+     - sign-off's ``ir`` figures, ``make grade-signoff-own`` (the abstract's supply pins against release 1.0's, and the drop at 1.5 mW a memory and at the memories' Liberty power against 1.7%)
+   * - G4
+     - CI already takes 21 minutes, and the grade adds a synthesis, a placement and an early sign-off whose shift-mode audit alone took about 10 minutes on release 1.0.
+     - minor
+     - The grade's chain (locked bench with mutants and coverage on the grade's RTL, synthesis, placement, target checks, early sign-off) runs beside the other chains with a budget of its own, and a fresh clone was timed before and after its rules landed.
+     - CI time on a fresh clone, in the README
+   * - G5
+     - The release's shift-mode constraints bound ``scan_en``, the idle functional ports, the crossings and the resets with a written 943 ps, so constraints that differ from the release's in the period only would keep 943 ps.
+     - minor
+     - The grade's constraints are written from the release's by ``flow/period_sdc.py``, which sets the core period in func mode and turns each written bound of shift mode into one variable, the func period of 800 ps. It fails if the release's files no longer have the expected lines.
+     - sign-off's ``exceptions`` and ``sdc`` checks on the grade, and the grade's constraints in ``build/grade/constraints``

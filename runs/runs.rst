@@ -146,3 +146,13 @@ One row a run that decided something. Timing is at the slow corner in mode ``fun
      - none over capacity
      - 0 router, 0 deck
      - die 24,196, cells 10,997
+   * - r14 speed grade trial
+     - 00e3f3a
+     - placement, eight placements of the speed grade at 800 ps from release 1.1's RTL to the gate
+     - 53,655 to 56,696 (synthesis)
+     - -10.2 (t0) to +24.1 (t7)
+     - -95.2 (t1) to 0
+     - not timed
+     - not routed
+     - not routed
+     - utilization 57% after placement (t7)
