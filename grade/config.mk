@@ -9,14 +9,20 @@ export PDN_M5_WIDTH = 0.216
 export PDN_M7_PITCH = 5.4
 export PDN_M7_WIDTH = 0.288
 
+# FLOORPLAN
+# The outline is release 1.x's, fixed. The grade's netlist after scan insertion fills 55.3% of that
+# core (the target check's measurement of the grade's first placement), against the 53% for which the
+# release sized it, so the target is that measured figure, not a chosen one.
+export TARGET_UTILIZATION = 55.3
+
 # PINS
 # Every pin stands where release 1.0 has it, with its layer and size, from the list that release 1.0's
-# placed design gives (flow/pin_order.py). The outline and the memory spans are release 1.x's, so each
-# pin keeps its track. The pins are placed ahead of the flow's pin placement, which then keeps them.
-export PRE_IO_PLACEMENT_TCL = $(abspath flow/pin_order.tcl)
-export PIN_ORDER = $(abspath compact/pin_order.txt)
-# The target check holds every pin to that list's edge, layer, position and size.
+# placed design gives (flow/pin_order.py). The outline and the tracks are release 1.x's, so each pin goes
+# to its listed position exactly, ahead of the flow's pin placement, which then keeps it.
+export PRE_IO_PLACEMENT_TCL = $(abspath flow/pin_positions.tcl)
 export PIN_POSITIONS = $(abspath compact/pin_order.txt)
+# The target check holds every pin to that list's edge, layer, position and size, and to its order.
+export PIN_ORDER = $(abspath compact/pin_order.txt)
 
 # PLACEMENT
 # Besides the middle band, screens cover the three places where the first global route left gcell
