@@ -27,13 +27,16 @@ GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_ROOT) THREADS=$(THREADS) LA
 # PATCHED COPY
 build/stamps/grade_src.sha: $(ECO_DESIGN) FORCE
 	@$(STAMP) $@ --text '$(GRADE_PERIOD)' $(ECO_SRC)/rtl $(GRADE_PATCHES) eco/relocate_design.py \
-	  constraints flow/period_sdc.py
+	  constraints flow/period_sdc.py $(ECO_SRC)/tests/cases/views_top.sdc
 
 $(GRADE_DESIGN): build/stamps/grade_src.sha
 	rm -rf $(GRADE_SRC) $(GRADE_CONSTRAINTS)
 	mkdir -p $(GRADE_SRC) $(GRADE_CONSTRAINTS)
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/doc $(ECO_SRC)/tests $(ECO_SRC)/design.json $(GRADE_SRC)/
 	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	# The views' read-back at a top level runs at the grade's period, with the same shares of it.
+	sed -i 's/^set core_period 943$$/set core_period $(GRADE_PERIOD)/' $(GRADE_SRC)/tests/cases/views_top.sdc
+	grep -qx 'set core_period $(GRADE_PERIOD)' $(GRADE_SRC)/tests/cases/views_top.sdc
 	for mode in func shift; do \
 	  python3 flow/period_sdc.py constraints/$$mode.sdc --mode $$mode --period $(GRADE_PERIOD) \
 	    --output $(GRADE_CONSTRAINTS)/$$mode.sdc || exit 1; done
