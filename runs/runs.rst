@@ -156,3 +156,13 @@ One row a run that decided something. Timing is at the slow corner in mode ``fun
      - not routed
      - not routed
      - utilization 57% after placement (t7)
+   * - r15 speed grade, release 1.3
+     - 95c1b38
+     - GDS, whole sign-off run at 800 ps, SIGNOFF PASS; layouts L1, E1, E2 and L2
+     - 64,323 without fill, taps or memories (56,696 synthesis)
+     - +16.8 (SS)
+     - 0
+     - +6.7 (FF, shift), +6.8 (FF, func)
+     - 7 gcell edges one track over the adjusted capacity (13 after the first routes), none over the real one
+     - 0 router, 0 deck
+     - die 29,310, cells 11,494

@@ -13,6 +13,20 @@ tsd,setup_slack_ns,0.02474
 tsd,synth_cells,51507
 tsd,timed_endpoints,88831
 tsd,wire_length_um,468700
+tsd-1g25,bench_cycles_per_mb,304
+tsd-1g25,cell_area_um2,11494.5
+tsd-1g25,core_area_um2,27820.7
+tsd-1g25,die_area_um2,29310.5
+tsd-1g25,excepted_endpoints,41238
+tsd-1g25,exceptions,25
+tsd-1g25,hold_slack_ns,0.006702
+tsd-1g25,max_delays_ns,0.8
+tsd-1g25,period_ns,0.8
+tsd-1g25,power_mw,85.4067
+tsd-1g25,setup_slack_ns,0.016777
+tsd-1g25,synth_cells,56686
+tsd-1g25,timed_endpoints,90465
+tsd-1g25,wire_length_um,478622
 tsd-compact,bench_cycles_per_mb,303
 tsd-compact,cell_area_um2,10997.1
 tsd-compact,core_area_um2,22844.2
