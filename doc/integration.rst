@@ -3,7 +3,7 @@ Integration notes
 
 Hvar-TSD is delivered as one hardened partition. The chip holds four copies, one for each encoder pipeline. These notes are for the integrator. What is seen at the ports and registers is specified in the interface note.
 
-The notes cover releases 1.0, 1.1 and 1.2 (Hvar-TSD specification, section Releases). All three have the same ports, clocks and port budgets. Release 1.1 adds the TSIZE_BIAS register, and release 1.2 has the same function as 1.1. A part marked "release 1.1 and later" applies to both. Release 1.1 is an ECO on the routed layout of 1.0 and keeps its outline, pins, power grid and placement. The layout facts in these notes (pin edges, views, read-back, clocks, power grid and scan chains) are those of this shared layout, and the figures were measured on 1.0 unless a figure of 1.1 is given. They do not cover release 1.2, which has a smaller outline and a section of its own below.
+The notes cover releases 1.0, 1.1, 1.2 and 1.3 (Hvar-TSD specification, section Releases). All four have the same ports, clocks and port shares, and releases 1.0 to 1.2 the same core period. Release 1.1 adds the TSIZE_BIAS register, and releases 1.2 and 1.3 have the same function as 1.1. A part marked "release 1.1 and later" applies to 1.1, 1.2 and 1.3. Release 1.1 is an ECO on the routed layout of 1.0 and keeps its outline, pins, power grid and placement. The layout facts in these notes (pin edges, views, read-back, clocks, power grid and scan chains) are those of this shared layout, and the figures were measured on 1.0 unless a figure of 1.1 is given. They do not cover release 1.2, which has a smaller outline, or release 1.3, the speed grade, which runs ``clk`` at 800 ps; each has a section of its own below.
 
 Views
 -----
@@ -307,6 +307,134 @@ Test
 ~~~~
 
 The 16 chains are cut as in release 1.x. Chains 0 to 14 hold 1,129 or 1,130 flops of ``clk`` each, as in release 1.1, chain 15 the 81 flops of ``reg_clk``, and ``build/compact/layout/scan_chains_cts.txt`` lists every chain in order.
+
+Release 1.3, speed grade
+------------------------
+
+Release 1.3 is the speed grade: release 1.1's function, ports, registers and port shares with ``clk`` at 800 ps (1.25 GHz), laid out from the start on release 1.x's outline. It is a drop-in part for release 1.1's place in the chip's floorplan. Its views are built by ``make grade-views`` under ``build/grade/layout/views/`` and checked by ``make grade-views-check``, with the same files and checks as release 1.0's; the read-back at a top level runs at 800 ps. Its figures come from run r15.
+
+What is the same as release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Outline: die 208.764 x 140.400 um (29,310 um2), core 204.444 x 136.080 um, 2.16 um inside the die.
+- Pins: every signal pin at release 1.0's position, on the same layer and with the same size (the target check compares all 451 with release 1.0's placed design, ``compact/pin_order.txt``). The section Ports holds for edges, layers, shares and drivers, with the budgets in ps given below.
+- Supply straps: M9 and M8 exactly as in release 1.x, 19 straps of each net on M9. The abstract's supply pins are compared shape for shape with release 1.0's abstract, and they are the same.
+- Registers, resets, software sequence and scan: as release 1.1, with the bounds below at 800 ps.
+
+What differs
+~~~~~~~~~~~~
+
+- ``clk`` is 800 ps. The port shares are the same, so our side keeps 440 ps of ``mb_``, 480 ps of ``lev_``, 400 ps of ``rec_`` and 280 ps of ``ctx_``, and the neighbours' side 360, 320, 400 and 520 ps. ``rb_`` keeps its 2000 ps. The context port's capture flops stand at the east edge, and the entropy coder's flops must stand at its edge too.
+- Every bound on the crossings between ``clk`` and ``reg_clk``, on the asynchronous inputs and on ``scan_en`` in shift mode is the func period, 800 ps, where release 1.x has 943 ps.
+- The grid below M8 is the grade's: M5 straps 0.216 um wide (0.12 um in release 1.x) every 2.7 um, M6 as in release 1.x, and M7 straps every 5.4 um at 0.288 um (every 10.8 um at 0.544 um in release 1.x).
+- The clock trees are deeper: the insertion delays below are 35 ps (``clk``) and 85 ps (``reg_clk``) longer at SS than release 1.x's, so a top balanced to release 1.1 must be balanced again to these figures.
+- Scan chains 0 to 14 hold 1,150 or 1,151 flops of ``clk`` each, chain 15 the 81 flops of ``reg_clk``, and ``build/grade/layout/scan_chains_cts.txt`` lists every chain in order.
+
+Power and current
+~~~~~~~~~~~~~~~~~
+
+Sign-off's power run of the workload at 800 ps, at TT, gives 85.4 mW a copy, of which 70.2 mW in the memories, about 122 mA at 0.7 V, against 75.1 mW for release 1.1 (run r11). Four copies draw about 342 mW and 488 mA. Both drop figures, as for release 1.x:
+
+- Sign-off's ``ir`` check, which charges each memory its model's power plus 1.5 mW: 1.30% (9.1 mV) on VDD at ``u_snap4_ram`` and 1.54% (10.8 mV) on VSS at ``u_pred_ram``.
+- Our own IR stage (``make grade-ir``), with the specification's 1.5 mW a memory: 0.68% (4.7 mV) on VDD and 0.81% (5.7 mV) on VSS at 70.8 mW. With each memory at its Liberty power instead (``make grade-ir-liberty``, 111 mW): 0.91% and 0.89%.
+
+The project holds the grade to 1.7% on each rail in sign-off's terms, beside sign-off's 2%, so the top keeps at least 0.46% of the 2% with sign-off's memory power, and 1.19% with the specification's.
+
+Clocks
+~~~~~~
+
+The insertion delay is the mean arrival at the port registers from the clock pin, as sign-off measured it (run r15). The 333 port registers of ``clk`` lie within 18.9 ps of that mean at SS, 14.3 ps at TT and 11.4 ps at FF, against the 5% of the period (40 ps) that the grade allows, and the 77 of ``reg_clk`` within 3.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 331.3 ps
+     - 243.5 ps
+     - 193.7 ps
+   * - ``reg_clk``
+     - 254.1 ps
+     - 189.2 ps
+     - 152.0 ps
+
+Interface slacks at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back at a top level (``make grade-views-check``), with the neighbours' share of every budget at 800 ps on the top's ports, gives these slacks in ps. "Block" is flat timing of the partition with its SPEF and its own constraints, "views" is the top with the abstract and the timing model. Every slack is positive on both sides. The tightest are the context port's setup at SS (17.8 ps in the block) and the macroblock input's hold at FF (7.9 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - corner
+     - setup, block
+     - setup, views
+     - hold, block
+     - hold, views
+   * - macroblock
+     - SS
+     - 143.0
+     - 176.3
+     - 26.6
+     - 44.6
+   * - macroblock
+     - FF
+     - 285.4
+     - 292.1
+     - 7.9
+     - 16.4
+   * - level
+     - SS
+     - 157.0
+     - 192.6
+     - 59.8
+     - 75.2
+   * - level
+     - FF
+     - 302.7
+     - 323.9
+     - 24.8
+     - 31.5
+   * - reconstruction
+     - SS
+     - 109.7
+     - 135.0
+     - 57.0
+     - 71.4
+   * - reconstruction
+     - FF
+     - 233.9
+     - 255.1
+     - 28.8
+     - 34.7
+   * - context
+     - SS
+     - 17.8
+     - 56.4
+     - 56.9
+     - 71.2
+   * - context
+     - FF
+     - 141.6
+     - 162.8
+     - 16.2
+     - 22.1
+   * - register
+     - SS
+     - 1598.3
+     - 1603.4
+     - 34.8
+     - 50.2
+   * - register
+     - FF
+     - 1750.8
+     - 1752.3
+     - 7.1
+     - 16.2
 
 What rests on estimates
 -----------------------

@@ -1,7 +1,7 @@
 r13: compact derivative, release 1.2
 ====================================
 
-Release 1.2 lays out release 1.1's function, the release sources with the ECO's patches synthesized from scratch at two lanes (51,552 cells at synthesis), on the floorplan that run r12 settled: a core of 185.544 x 123.120 um at 65.0% starting utilization and a die of 189.864 x 127.440 um, 24,196 um2. The layout ran the release's stages in ``build/compact`` with ``compact/config.mk``, and the whole sign-off of ``signoff/tsd_compact.toml`` ran on its final DEF and GDS. The layout's settings are those of commit 3982b71, and release 1.2 is commit bb588db, which changes only how the own checks call make.
+Release 1.2 lays out release 1.1's function, the release sources with the ECO's patches synthesized from scratch at two lanes (51,552 cells at synthesis), on the floorplan that run r12 settled: a core of 185.544 x 123.120 um at 65.0% starting utilization and a die of 189.864 x 127.440 um, 24,196 um2. The layout ran the release's stages in ``build/compact`` with ``compact/config.mk``, and the whole sign-off of ``signoff/tsd_compact.toml`` ran on its final DEF and GDS. The layout's settings are those of commit 3982b71, and release 1.2 is commit bb588db, which changes only how the own checks call make. The final DEF's checksum is 13dafe97d47833aa5ccb2771a112f3c5; it was first written down in run r15, where a build folder that started empty rebuilt it.
 
 Layout
 ------
