@@ -2,9 +2,11 @@
 
 Hvar-TSD is the luma transform-size decision unit of an H.264 High-profile inter encoder. For each 16x16 macroblock it forms the residual, runs both the 4x4 and the 8x8 integer transforms, quantizes, dequantizes and reconstructs both exactly, estimates the CABAC rate of both level sets from working context states, and picks the transform size and the luma coded-block pattern with the lowest Lagrangian cost. It streams the chosen levels to the entropy coder and the chosen reconstruction to the deblocking filter. It is one hardened partition on ASAP7 at 1.06 GHz (943 ps), with ten SRAM macros and two quantizer lanes.
 
-Release 1.1 adds the TSIZE_BIAS register, which leans the size choice towards one size per stream (`J8 + b < J4`), as a functional ECO on the routed database of release 1.0. The release 1.0 RTL, constraints, layout scripts and database stay as they were, and `eco/` holds the RTL, model and bench change as patches, with the ECO scripts. The documents in `doc/` describe releases 1.0, 1.1 and 1.2 and say which release each part holds for.
+Release 1.1 adds the TSIZE_BIAS register, which leans the size choice towards one size per stream (`J8 + b < J4`), as a functional ECO on the routed database of release 1.0. The release 1.0 RTL, constraints, layout scripts and database stay as they were, and `eco/` holds the RTL, model and bench change as patches, with the ECO scripts. The documents in `doc/` describe releases 1.0 to 1.3 and say which release each part holds for.
 
-Release 1.2 is a compact derivative: release 1.1's function, synthesized from the patched sources and laid out from the start on an outline 17% smaller, for the four copies of the cost-down tape-out. `compact/` holds its settings, and it runs the release's layout, view and check rules in a build folder of its own, `build/compact`. The Makefile includes the ECO's and the derivative's rules, so that `make signoff` and `make ci` run all three.
+Release 1.2 is a compact derivative: release 1.1's function, synthesized from the patched sources and laid out from the start on an outline 17% smaller, for the four copies of the cost-down tape-out. `compact/` holds its settings, and it runs the release's layout, view and check rules in a build folder of its own, `build/compact`. The Makefile includes the ECO's and the derivative's rules, so that `make signoff` and `make ci` run all of them.
+
+Release 1.3 is the speed grade: release 1.1's function at 1.25 GHz (`clk` at 800 ps) on release 1.x's outline, with every pin at release 1.x's position and release 1.x's M8 and M9 supply straps, so that the chip takes it in place of release 1.1. `grade/` holds its settings and four RTL patches, applied after the ECO's to a copy of the sources, and it runs the release's synthesis, layout, view and check rules in `build/grade`.
 
 ![Floorplan](doc/images/floorplan.png)
 
@@ -17,6 +19,7 @@ The placed layout, drawn by `make floorplan-image`: registers coloured by unit, 
 | 1.0 | 1387770 | the design as specified | r10, `signoff/tsd.toml` | SIGNOFF PASS |
 | 1.1 | 5edd884 | 1.0 with ECO 1, the transform-size bias (TSIZE_BIAS at 0x010), on the routed 1.0 database | r11, `signoff/tsd.toml` and `signoff/tsd_eco.toml` | SIGNOFF PASS for both |
 | 1.2 | bb588db | 1.1's function on a compact outline (die 24,196 um2), laid out from the start | r13, `signoff/tsd_compact.toml` | SIGNOFF PASS |
+| 1.3 | a6c7770 | speed grade: 1.1's function with `clk` at 800 ps on release 1.x's outline, pins and straps, laid out from the start | r15, `signoff/tsd_1g25.toml` | SIGNOFF PASS |
 
 ## Targets
 
@@ -90,6 +93,34 @@ The derivative's own sign-off (`signoff/tsd_compact.toml`) includes its locked l
 
 The compact layout, drawn by `make compact-floorplan-image` with the colours of the release's picture. The plan follows the same data flow on 17% less area: input memories at the west edge, scale memories in the west half with the forward transforms beside and between them, the level pair in the north-east behind the estimators, the reconstruction pair in the south-east, and the snapshot memories at the east edge by the context port. The black bands beside the memories' pins are the wider pin halos that global routing needed.
 
+### Release 1.3
+
+The speed grade's own sign-off (`signoff/tsd_1g25.toml`) includes its locked limits, which repeat release 1.x's with `clk` at 800 ps and every crossing and asynchronous bound at 800 ps. The netlist is release 1.1's RTL with the grade's four patches (quantizer lanes, the input stage's D0 sums, the decision's lambda, the reconstruction's row sums), synthesized with 100 ps of the period kept for the layout, at two lanes. Figures from run r15 (record in `runs/`), beside release 1.1's from r11; the project's own targets of the grade are marked.
+
+| target | limit | measured (r15) | release 1.1 (r11) |
+|---|---|---|---|
+| setup, `func`, SS | 800 ps, slack at least 0 | +16.8 ps (WNS), TNS 0 (+102.6 ps at TT, +141.6 ps at FF) | +24.6 ps at 943 ps |
+| hold, `func`, FF | slack at least 0 | +6.8 ps (+15.4 ps at TT, +18.6 ps at SS) | +8.4 ps |
+| setup and hold, `shift` | 5 ns, slack at least 0 | setup +182.8 ps at SS against the 800 ps crossing bound, hold +6.7 ps at FF | +171.8 ps, +9.0 ps |
+| throughput | at most 320 | 304 at 2 lanes, 274 at 8 (`make grade-throughput`) | 303, 274 |
+| outline, pins, straps | release 1.x's | die 208.764 x 140.400 um; all 451 pins at release 1.0's position, layer and size (`make grade-check-targets`); supply pins the same as release 1.0's abstract | the same |
+| starting utilization | measured on the fixed outline | 55.30% | 53.26% |
+| global route | no gcell edge over capacity before detailed routing | 7 edges one track over the adjusted capacity, none over the real one (13 after the first routes) | 31 (release 1.0) |
+| static IR drop | at most 2% each rail; own target 1.7% | 1.30% on VDD, 1.54% on VSS at 85.4 mW (memories 70.2 mW); 0.68% and 0.81% with 1.5 mW a memory, 0.91% and 0.89% with the memories' Liberty power (`make grade-signoff-own`) | 1.75%, 1.73% at 75.1 mW |
+| clock, port registers | within 5% of the period (40 ps) of the mean arrival | mean arrival 331.3 ps at SS, 243.5 at TT, 193.7 at FF; port registers of `clk` within 18.9 ps | 296 ps at SS, 11.2 ps |
+| hold buffers by class | counted at each stage | 2,956 after the tree, 3,504 final: 207 memory inputs, 665 scan hops, 691 input ports, 1,941 functional (`make grade-hold-classes`) | 3,623 (release 1.0, not classed) |
+| placed instances | about 50,000 | 64,323 (56,696 at synthesis) | 59,823 (51,552) |
+| SLVT share | at most 32% of cells | 6.7%, every register LVT | 8.5% |
+| cell list | nothing off the approved list | clean on all five netlists | clean |
+| DRC, LVS, router | clean | 0 router violations, DRC and LVS pass | the same |
+| equivalence | final netlist equal to the grade's RTL | proved by sign-off and by our own run | equal to the patched RTL |
+| scan | 16 chains, 15 on `clk` within one flop | 1,150 to 1,151 flops on `clk`, 81 on `reg_clk`, shift simulation passes | 1,129 to 1,130 |
+| coverage, mutants | 90% lines and branches; 85% and 70% killed | 99.86%, 99.60%; 28 of 30, 18 of 20 | 99.85%, 99.60%; 28 of 30, 19 of 20 |
+
+![Release 1.3](doc/images/grade.png)
+
+The grade's placed layout, drawn by `make grade-floorplan-image` with the colours of the release's picture. Memories, pins and data flow are release 1.x's; the grade draws the same plan with about 8% more cells, and the grid below M8 is its own.
+
 ## Status
 
 The whole sign-off run r10 of release 1.0 gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable). Our own checks (`make signoff-own`: cell list on every netlist, SLVT share, floorplan and scan targets, scan shift simulation, equivalence of the final netlist, four-state reset run, throughput at 2 and 8 lanes, and the hand-off views with their read-back) all pass on the same layout. The commits after 1387770 change only documents and the recorded figures, and a run with the release bars on that layout, which compares the figures with the record, also gives SIGNOFF PASS (29 passed).
@@ -97,6 +128,8 @@ The whole sign-off run r10 of release 1.0 gives SIGNOFF PASS (28 checks passed; 
 Release 1.1 is commit 5edd884. In run r11, in a build folder that started empty, `make` rebuilt the release 1.0 layout with the same DEF checksum and the ECO on it, and `make signoff` gave SIGNOFF PASS for both configurations: 28 checks passed for `signoff/tsd.toml` (frozen, antenna, rebuilt, levels, faults and record not applicable) and 29 passed for `signoff/tsd_eco.toml`, frozen and goals included (antenna, rebuilt, levels, faults and record not applicable). Our own checks passed on both layouts (`make signoff-own`, `make eco-signoff-own`). The commits after 5edd884 add documents, the ECO picture with its script and rule, and the figures that the run recorded.
 
 Release 1.2 is commit bb588db. In run r13 the derivative's whole sign-off (`signoff/tsd_compact.toml`) gave SIGNOFF PASS: 28 checks passed, goals included, and frozen, antenna, rebuilt, levels, faults and record are not applicable. Our own checks (`make compact-signoff-own`) passed on the same layout. The floorplan came from the 28 trials of run r12. A fresh clone built the same placed DEF of the derivative in CI, and a build folder that started empty rebuilt release 1.0's and ECO 1's final DEFs byte for byte with the final scripts. The whole sign-off runs of release 1.0 and ECO 1 were not repeated for release 1.2: their layouts and configurations are unchanged since r11, and `--only lock,design` passed for both after the documents changed.
+
+Release 1.3 is commit a6c7770. In run r15, in a build folder that started empty, `make` rebuilt the final DEFs of release 1.0, ECO 1 and release 1.2 with the same checksums as before (650802d7..., 371a7cd5..., and 13dafe97..., which run r15 records for release 1.2), and laid out the speed grade in 10 minutes. Its whole sign-off (`signoff/tsd_1g25.toml`, with `--record`) gave SIGNOFF PASS: 28 checks passed, goals included, and frozen, antenna, rebuilt, levels, faults and record are not applicable. Our own checks (`make grade-signoff-own`) passed on the same layout: the release's own checks in the grade's folder, the abstract's supply pins against release 1.0's abstract, and the drop target of 1.7% at both memory powers, each with its bad case failing. The commits after a6c7770 change only documents.
 
 The layout runs the stages of OpenROAD-flow-scripts from its own Makefile, with the block's floorplan, scan, power grid, clock-tree, repair and ECO steps as hooks (specification, section Layout flow; run r09). Shift mode times the `scan_en` tree, and the tree's fanout follows the slew at its loads. `make views` writes the hand-off views, and `make views-check` reads them back at a top level (integration notes).
 
@@ -122,6 +155,13 @@ Open or weak:
 - Pin positions differ from release 1.x, though edges, layers and order do not, and 26 macroblock pins moved from north to south of the input memories.
 - A make call in the derivative's folder once synthesized the release sources into the patched synthesis folder, which its view check reached without the options that protect it. The Makefile now passes them on, the patched synthesis was made again and matches the signed-off netlist by checksum, and our own checks ran on the signed-off files.
 - The whole sign-off runs of release 1.0 and ECO 1 were not repeated for release 1.2 (see above).
+- Release 1.3's global route leaves 7 gcell edges one track over the adjusted capacity (13 after the first routes), none over the real one, at the pin edges of the south 8x8 reconstruction memory and the scale memories. Two attempts (screens over the tight places with a tighter clock-tree skew, and denser screens) brought the first routes from 10 to 7 edges and then to 24; placing every pin at its exact release position moved them again. Detailed routing is clean.
+- Release 1.3's hold slack at FF is +6.7 ps in shift mode (`scan_in[15]`) and +6.8 ps in func mode (`mb_header[5]`), both port inputs.
+- Release 1.3 places 3,504 hold buffers (5.4% of its instances): 1,941 on functional paths, 691 behind input ports, 665 on scan hops and 207 at memory inputs. The clock-tree skew bound of 15 ps cut the count by about 5%; the input-port class follows from the specification's minimum input delay of 0.
+- Release 1.3 places 64,323 instances, 29% above the planned 50,000, at the smallest lane count.
+- In release 1.3 two control mutants survive the locked bench: 100, as in release 1.x, and 107, new, a bit of the grade's 4x4 distortion sum that is set only when a quadrant's squared error reaches 65,536, which no case of the locked bench reaches. The bench stays locked for the grade, so no case was added, and no own test for it was written.
+- Sign-off's `rtl` check on release 1.3 proves all but 125 of 53,686 compare points, in `u_decide.partial_high`, which rest on 20,000 random cycles. Our own equivalence run proves the final netlist equal to the grade's RTL.
+- Release 1.3's layout was built once from an empty build folder; a second build to show that its DEF checksum (c7504f08...) repeats was not run.
 
 ## Use
 
@@ -129,11 +169,13 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs the model's tests; the sign-off command's lock, design, bench, mutant and coverage checks; the patched model's tests and the patched bench on the patched RTL (`make eco-ci`); the failing demonstration of the netlist-change derivation; the failing demonstrations of our own checks; synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks; the equivalence proof and scan shift simulation of the placed netlist; and the early sign-off on the placed DEF. Beside these it places the compact derivative and runs its floorplan, pin-order and scan target check, their failing demonstrations, and its early sign-off (`make compact-ci`). It took 21 minutes on a fresh clone of b715c73.
+It runs the model's tests; the sign-off command's lock, design, bench, mutant and coverage checks; the patched model's tests and the patched bench on the patched RTL (`make eco-ci`); the failing demonstration of the netlist-change derivation; the failing demonstrations of our own checks; synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks; the equivalence proof and scan shift simulation of the placed netlist; and the early sign-off on the placed DEF. Beside these it places the compact derivative and runs its floorplan, pin-order and scan target check, their failing demonstrations, and its early sign-off (`make compact-ci`), and, beside that, the speed grade's chain (`make grade-ci`, within a budget of its own of 22 minutes): the sign-off command's lock, design, bench, mutant and coverage checks on the grade's RTL, and beside them its synthesis and placement with the floorplan, pin-position and scan target check, the check's failing demonstration on a moved pin, and its early sign-off. On 8 threads it took 12 minutes on a fresh clone of a6c7770 with the grade's chain, against 11 minutes on a fresh clone of b715c73, before the grade's rules landed, on the same machine.
 
-`make signoff` rebuilds everything to GDS, the release 1.0 layout with the ECO on it and, side by side, the compact derivative, writes the hand-off views of all three (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off of each configuration, which records its figures in `runs/signoff.csv`, and our own checks on each layout (about three and a half hours on 8 threads).
+`make signoff` rebuilds everything to GDS, the release 1.0 layout with the ECO on it and, side by side, the compact derivative and the speed grade, writes the hand-off views of all four (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off of each configuration in turn, which records its figures in `runs/signoff.csv`, and our own checks on each layout. The run of all four configurations has not been timed yet; that of the first three took about three and a half hours on 8 threads on a slower machine.
 
 `make compact` lays out release 1.2 in `build/compact` (layout, views and IR drop), `make compact-signoff-own` runs our own checks on it, and any layout, view or check target of the release runs for the derivative with the prefix `compact-` (for example `make compact-global-route` or `make compact-check-targets`).
+
+`make grade` lays out release 1.3 in `build/grade` (layout, views and IR drop), `make grade-ir-liberty` adds the drop with the memories' Liberty power, `make grade-signoff-own` runs our own checks on it, and any layout, view or check target of the release runs for the grade with the prefix `grade-` (for example `make grade-global-route`, `make grade-hold-classes` or `make grade-endpoint-classes`).
 
 `make eco-layout` applies ECO 1: it patches a copy of the sources under `build/eco/src`, synthesizes the patched RTL, derives the netlist change from it and the routed release netlist (`eco/derive_change.py`), and runs the ECO stage (`eco/eco_layout.tcl`) on a copy of the routed release database in `build/eco/layout`. `make eco-views eco-signoff-own` write and check the ECO's views and run our own checks on its layout.
 
@@ -145,15 +187,16 @@ Required tools: the `signoff` command, which is the project's sign-off, and the 
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface note, design review, integration notes, for releases 1.0 to 1.2 |
+| `doc/` | specification, interface note, design review, integration notes, for releases 1.0 to 1.3 |
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | top-level testbench, four-state reset bench, memory models |
 | `model/` | bit-exact reference model and the vector generator |
 | `tests/cases/` | generated bench vectors and the bad inputs of our own checks |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | settings and hooks of the layout flow (OpenROAD-flow-scripts), restricted library, scan, views, pictures, own checks |
-| `signoff/` | sign-off configurations of release 1.0, ECO 1 and the compact derivative, locked limits, pending items |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1, the compact derivative and the speed grade, locked limits, pending items |
 | `runs/` | table of runs, records, recorded sign-off figures |
 | `tools/` | everything specific to the tools: synthesis script, command lines, tool README |
 | `eco/` | ECO 1: patches of the RTL, model and bench, the netlist-change derivation and the layout ECO stage |
 | `compact/` | release 1.2: the derivative's settings, memory places, pin order and make rules |
+| `grade/` | release 1.3: the speed grade's RTL patches, synthesis margin, settings and make rules |
