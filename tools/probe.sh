@@ -49,13 +49,19 @@ for side in original changed; do
 done
 
 # RUN LIST
-# Every run of design.json, with the first clock's period last, as sign-off runs them.
-mapfile -t runs < <(python3 -c '
+# Every run of design.json, with the first clock's period last, as sign-off runs them. PROBE_RUN, where
+# set, replaces that list with one run of its own plusargs, period included, for a case outside
+# design.json's.
+if [ -n "${PROBE_RUN:-}" ]; then
+  runs=("$PROBE_RUN")
+else
+  mapfile -t runs < <(python3 -c '
 import json
 design = json.load(open("design.json"))
 for plusargs in design["bench"]["plusargs"]:
     print(plusargs, "+period_ns=%s" % design["clocks"][0]["period_ns"])
 ')
+fi
 if [ ${#runs[@]} -eq 0 ]; then
   echo "probe: no bench runs in design.json" >&2
   exit 2
