@@ -22,7 +22,7 @@ GRADE_SYNTH_SDC ?= constraints/func.sdc,grade/synthesis.sdc
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_ROOT) THREADS=$(THREADS) LAYOUT_CONFIG=$(GRADE_CONFIG) \
   SYNTH_SDC=$(GRADE_SYNTH_SDC) -o build/lib/summary.txt -o $(abspath $(GRADE_ROOT))/build/lib/summary.txt
 
-.PHONY: grade grade-src grade-signoff-own grade-ci grade-ci-function grade-ci-layout
+.PHONY: grade grade-src grade-signoff-own grade-probe-distortion grade-ci grade-ci-function grade-ci-layout
 
 # PATCHED COPY
 build/stamps/grade_src.sha: $(ECO_DESIGN) FORCE
@@ -86,8 +86,19 @@ grade-signoff-own: grade-gds grade-views grade-ir grade-ir-liberty build/layout/
 	python3 flow/ir_target.py $(GRADE_LAYOUT_DIR)/ir/ir.rpt --target 0.1 > $(GRADE_DIR)/drop_bad.log 2>&1 \
 	  && failed="$$failed drop-bad"; \
 	grep -q "^FAIL .*VDD drops" $(GRADE_DIR)/drop_bad.log || failed="$$failed drop-bad"; \
+	$(MAKE) --no-print-directory grade-probe-distortion || failed="$$failed distortion-probe"; \
 	if [ -n "$$failed" ]; then echo "grade-signoff-own: failed:$$failed"; exit 1; fi; \
 	echo "grade-signoff-own: all own checks passed on the grade's layout"
+
+# The grade's own case for bit 16 of the third quadrant's 4x4 distortion sum (tests/cases/distortion.py),
+# which no case of the locked bench reaches: the bench must pass it on the grade's RTL and fail it with
+# the reconstruction changed so that the bit follows the other quadrants' sums, as mutant 107 of the
+# grade's sign-off does.
+GRADE_PROBE_RUN = +test=random +case=distortion +seed=1 +cases=$(abspath tests/cases) +period_ns=$(GRADE_PERIOD_NS)
+
+grade-probe-distortion: $(GRADE_DESIGN) $(GRADE_ROOT)/Makefile
+	cd $(GRADE_ROOT) && PROBE_RUN="$(GRADE_PROBE_RUN)" THREADS=$(THREADS) \
+	  tools/probe.sh $(abspath tests/cases/probes/recon_dist4_bit16.patch)
 
 # CONTINUOUS INTEGRATION
 # The locked bench with its mutants and coverage on the grade's RTL and, beside it, the grade's synthesis
