@@ -161,7 +161,7 @@ Lines from the first run's report::
     mutants/control | 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
     rtl | note: not a full proof: 125 of 53686 compare points rest on 20000 random cycles (u_decide.partial_high[10], ...)
 
-The mutants that survive are 22 (a clock gate's test enable) and 27 (a context reloaded before use), as in release 1.1, 100 (the input stage's half flag, proved equal at the unit's boundary in release 1.0), and 107, new: bit 16 of the third quadrant's 4x4 distortion sum in the grade's reconstruction takes a new value when another quadrant's row is added. That bit is set only when a quadrant's squared error reaches 65,536, which no case of the locked bench reaches.
+The mutants that survive are 22 (a clock gate's test enable) and 27 (a context reloaded before use), as in release 1.1, 100 (the input stage's half flag, proved equal at the unit's boundary in release 1.0), and 107, new: bit 16 of the third quadrant's 4x4 distortion sum in the grade's reconstruction takes a new value when another quadrant's row is added. That bit is set only when a quadrant's squared error reaches 65,536, which no case of the locked bench reaches (see the end of this record).
 
 Own checks
 ----------
@@ -190,5 +190,5 @@ What was not run or stays open
 
 - Global routing leaves 7 gcell edges one track over the adjusted capacity, none over the real one. E1 and E2 were two attempts at the tight places; the exact pins of L2 moved them. Detailed routing is clean.
 - Hold at FF has +6.7 ps of slack in shift mode, on ``scan_in[15]``, and +6.8 ps in func mode on ``mb_header[5]``, both port inputs.
-- Mutant 107 survives. No case of the locked bench reaches the bit, and no own test for it was written in this run.
+- Mutant 107 survives sign-off's mutant check, whose runs are the locked bench's. After the sign-off runs, an own case was written for it (``tests/cases/distortion.py``, 24 macroblocks that put quadrant 3's bit 16 in the way of a decision): the bench passes it on the grade's RTL and fails it on all 24 macroblocks with the RTL form of the mutant (``make grade-probe-distortion``, ``PROBE CAUGHT: 1 of 1 runs``). Sign-off's netlist form of the mutant was not run on it.
 - The grade's layout was not rebuilt a second time to show that its DEF checksum repeats.

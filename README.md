@@ -159,7 +159,7 @@ Open or weak:
 - Release 1.3's hold slack at FF is +6.7 ps in shift mode (`scan_in[15]`) and +6.8 ps in func mode (`mb_header[5]`), both port inputs.
 - Release 1.3 places 3,504 hold buffers (5.4% of its instances): 1,941 on functional paths, 691 behind input ports, 665 on scan hops and 207 at memory inputs. The clock-tree skew bound of 15 ps cut the count by about 5%; the input-port class follows from the specification's minimum input delay of 0.
 - Release 1.3 places 64,323 instances, 29% above the planned 50,000, at the smallest lane count.
-- In release 1.3 two control mutants survive the locked bench: 100, as in release 1.x, and 107, new, a bit of the grade's 4x4 distortion sum that is set only when a quadrant's squared error reaches 65,536, which no case of the locked bench reaches. The bench stays locked for the grade, so no case was added, and no own test for it was written.
+- In release 1.3 two control mutants survive the locked bench: 100, as in release 1.x, and 107, new, bit 16 of the grade's 4x4 distortion sum of quadrant 3, which follows the other quadrants' sums in the mutant and matters only when a quadrant's squared error reaches 65,536, which no case of the locked bench reaches. The bench and its runs stay locked for the grade, so sign-off still counts 107 as surviving. Our own case `tests/cases/distortion` puts that bit in the way of a decision in each of its 24 macroblocks, and `make grade-probe-distortion` (part of `make grade-signoff-own`) shows that the bench passes it on the grade's RTL and fails it on every macroblock with the RTL form of the mutant (`tests/cases/probes/recon_dist4_bit16.patch`). Sign-off's own netlist mutant was not run on that case.
 - Sign-off's `rtl` check on release 1.3 proves all but 125 of 53,686 compare points, in `u_decide.partial_high`, which rest on 20,000 random cycles. Our own equivalence run proves the final netlist equal to the grade's RTL.
 - Release 1.3's layout was built once from an empty build folder; a second build to show that its DEF checksum (c7504f08...) repeats was not run.
 
