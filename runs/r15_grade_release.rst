@@ -185,10 +185,31 @@ Releases 1.0 to 1.2
 
 In the same build folder, which started empty, ``make`` rebuilt the final DEFs of release 1.0 (650802d7...), ECO 1 (371a7cd5...) and release 1.2 (13dafe97...). Release 1.2's checksum had not been recorded before; r13's layout is the one that this checksum names, as its settings and sources are unchanged since bb588db.
 
+Whole sign-off of all four configurations
+-----------------------------------------
+
+``make signoff THREADS=8`` ran in a fresh clone of commit c96e43a (the release commit with the integration notes) with an empty build folder. It rebuilt the four layouts, release 1.0 with ECO 1 on it beside the compact derivative and the grade, with the final DEF checksums 650802d7..., 371a7cd5..., 13dafe97... and c7504f08..., the last equal to the signed-off grade's. It then ran the whole sign-off of each configuration with ``--record``, each followed by our own checks, and took 2 hours 13 minutes; a few short probe and lock runs of under ten minutes ran beside it. ``runs/signoff.csv`` came out unchanged::
+
+    SIGNOFF PASS tsd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    signoff-own: all own checks passed
+    SIGNOFF PASS tsd-eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    eco-signoff-own: all own checks passed on the ECO layout
+    SIGNOFF PASS tsd-compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    signoff-own: all own checks passed
+    SIGNOFF PASS tsd-1g25: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    signoff-own: all own checks passed
+    grade-signoff-own: all own checks passed on the grade's layout
+
+The lock check is not applicable in a checkout outside the project's workspace, where the locked limits have no reference to be compared with; in the workspace it passed in both of the grade's sign-off runs and in lock-only runs of ``signoff/tsd.toml`` and ``signoff/tsd_1g25.toml`` after the case for mutant 107 was added. The two CI clones below also sat outside the workspace, and their lock checks were not applicable either. The own checks of that commit do not yet hold the case for mutant 107 (below).
+
+CI
+--
+
+``.ci/run`` with an empty HOME took 12 minutes 0 seconds on a fresh clone of a6c7770, with the grade's chain beside the others, and 11 minutes 2 seconds on a fresh clone of b715c73, before the grade's rules landed, one after the other on the same machine with nothing else running. Both passed. The placed DEFs of release 1.0, the compact derivative and the grade in the first clone equal those of the sign-off's build folder.
+
 What was not run or stays open
 ------------------------------
 
 - Global routing leaves 7 gcell edges one track over the adjusted capacity, none over the real one. E1 and E2 were two attempts at the tight places; the exact pins of L2 moved them. Detailed routing is clean.
 - Hold at FF has +6.7 ps of slack in shift mode, on ``scan_in[15]``, and +6.8 ps in func mode on ``mb_header[5]``, both port inputs.
 - Mutant 107 survives sign-off's mutant check, whose runs are the locked bench's. After the sign-off runs, an own case was written for it (``tests/cases/distortion.py``, 24 macroblocks that put quadrant 3's bit 16 in the way of a decision): the bench passes it on the grade's RTL and fails it on all 24 macroblocks with the RTL form of the mutant (``make grade-probe-distortion``, ``PROBE CAUGHT: 1 of 1 runs``). Sign-off's netlist form of the mutant was not run on it.
-- The grade's layout was not rebuilt a second time to show that its DEF checksum repeats.

@@ -129,7 +129,7 @@ Release 1.1 is commit 5edd884. In run r11, in a build folder that started empty,
 
 Release 1.2 is commit bb588db. In run r13 the derivative's whole sign-off (`signoff/tsd_compact.toml`) gave SIGNOFF PASS: 28 checks passed, goals included, and frozen, antenna, rebuilt, levels, faults and record are not applicable. Our own checks (`make compact-signoff-own`) passed on the same layout. The floorplan came from the 28 trials of run r12. A fresh clone built the same placed DEF of the derivative in CI, and a build folder that started empty rebuilt release 1.0's and ECO 1's final DEFs byte for byte with the final scripts. The whole sign-off runs of release 1.0 and ECO 1 were not repeated for release 1.2: their layouts and configurations are unchanged since r11, and `--only lock,design` passed for both after the documents changed.
 
-Release 1.3 is commit a6c7770. In run r15, in a build folder that started empty, `make` rebuilt the final DEFs of release 1.0, ECO 1 and release 1.2 with the same checksums as before (650802d7..., 371a7cd5..., and 13dafe97..., which run r15 records for release 1.2), and laid out the speed grade in 10 minutes. Its whole sign-off (`signoff/tsd_1g25.toml`, with `--record`) gave SIGNOFF PASS: 28 checks passed, goals included, and frozen, antenna, rebuilt, levels, faults and record are not applicable. Our own checks (`make grade-signoff-own`) passed on the same layout: the release's own checks in the grade's folder, the abstract's supply pins against release 1.0's abstract, and the drop target of 1.7% at both memory powers, each with its bad case failing. The commits after a6c7770 change only documents.
+Release 1.3 is commit a6c7770. In run r15, in a build folder that started empty, `make` rebuilt the final DEFs of release 1.0, ECO 1 and release 1.2 with the same checksums as before (650802d7..., 371a7cd5..., and 13dafe97..., which run r15 records for release 1.2), and laid out the speed grade in 10 minutes. Its whole sign-off (`signoff/tsd_1g25.toml`, with `--record`) gave SIGNOFF PASS: 28 checks passed, goals included, and frozen, antenna, rebuilt, levels, faults and record are not applicable. Our own checks (`make grade-signoff-own`) passed on the same layout: the release's own checks in the grade's folder, the abstract's supply pins against release 1.0's abstract, and the drop target of 1.7% at both memory powers, each with its bad case failing. The commits after a6c7770 change only documents and add the own case for mutant 107 with its make target. A whole `make signoff` from an empty build folder in a fresh clone of c96e43a rebuilt all four layouts, the grade's with the same DEF checksum (c7504f08...), and gave SIGNOFF PASS for all four configurations (27 checks passed for `tsd`, `tsd-compact` and `tsd-1g25` and 28 for `tsd-eco1`; lock is not applicable in a checkout outside the project's workspace) and passed all our own checks of that commit, leaving `runs/signoff.csv` unchanged.
 
 The layout runs the stages of OpenROAD-flow-scripts from its own Makefile, with the block's floorplan, scan, power grid, clock-tree, repair and ECO steps as hooks (specification, section Layout flow; run r09). Shift mode times the `scan_en` tree, and the tree's fanout follows the slew at its loads. `make views` writes the hand-off views, and `make views-check` reads them back at a top level (integration notes).
 
@@ -161,7 +161,6 @@ Open or weak:
 - Release 1.3 places 64,323 instances, 29% above the planned 50,000, at the smallest lane count.
 - In release 1.3 two control mutants survive the locked bench: 100, as in release 1.x, and 107, new, bit 16 of the grade's 4x4 distortion sum of quadrant 3, which follows the other quadrants' sums in the mutant and matters only when a quadrant's squared error reaches 65,536, which no case of the locked bench reaches. The bench and its runs stay locked for the grade, so sign-off still counts 107 as surviving. Our own case `tests/cases/distortion` puts that bit in the way of a decision in each of its 24 macroblocks, and `make grade-probe-distortion` (part of `make grade-signoff-own`) shows that the bench passes it on the grade's RTL and fails it on every macroblock with the RTL form of the mutant (`tests/cases/probes/recon_dist4_bit16.patch`). Sign-off's own netlist mutant was not run on that case.
 - Sign-off's `rtl` check on release 1.3 proves all but 125 of 53,686 compare points, in `u_decide.partial_high`, which rest on 20,000 random cycles. Our own equivalence run proves the final netlist equal to the grade's RTL.
-- Release 1.3's layout was built once from an empty build folder; a second build to show that its DEF checksum (c7504f08...) repeats was not run.
 
 ## Use
 
@@ -171,7 +170,7 @@ The test command, which CI runs (`.ci/run`):
 
 It runs the model's tests; the sign-off command's lock, design, bench, mutant and coverage checks; the patched model's tests and the patched bench on the patched RTL (`make eco-ci`); the failing demonstration of the netlist-change derivation; the failing demonstrations of our own checks; synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks; the equivalence proof and scan shift simulation of the placed netlist; and the early sign-off on the placed DEF. Beside these it places the compact derivative and runs its floorplan, pin-order and scan target check, their failing demonstrations, and its early sign-off (`make compact-ci`), and, beside that, the speed grade's chain (`make grade-ci`, within a budget of its own of 22 minutes): the sign-off command's lock, design, bench, mutant and coverage checks on the grade's RTL, and beside them its synthesis and placement with the floorplan, pin-position and scan target check, the check's failing demonstration on a moved pin, and its early sign-off. On 8 threads it took 12 minutes on a fresh clone of a6c7770 with the grade's chain, against 11 minutes on a fresh clone of b715c73, before the grade's rules landed, on the same machine.
 
-`make signoff` rebuilds everything to GDS, the release 1.0 layout with the ECO on it and, side by side, the compact derivative and the speed grade, writes the hand-off views of all four (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off of each configuration in turn, which records its figures in `runs/signoff.csv`, and our own checks on each layout. The run of all four configurations has not been timed yet; that of the first three took about three and a half hours on 8 threads on a slower machine.
+`make signoff` rebuilds everything to GDS, the release 1.0 layout with the ECO on it and, side by side, the compact derivative and the speed grade, writes the hand-off views of all four (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off of each configuration in turn, which records its figures in `runs/signoff.csv`, and our own checks on each layout. From an empty build folder in a fresh clone of c96e43a it took 2 hours 13 minutes on 8 threads (run r15), with all four verdicts SIGNOFF PASS and all our own checks passed.
 
 `make compact` lays out release 1.2 in `build/compact` (layout, views and IR drop), `make compact-signoff-own` runs our own checks on it, and any layout, view or check target of the release runs for the derivative with the prefix `compact-` (for example `make compact-global-route` or `make compact-check-targets`).
 
