@@ -41,6 +41,7 @@ BANNED_CASE := tests/cases/banned_cell.v
 -include eco/eco.mk
 -include compact/compact.mk
 -include grade/grade.mk
+-include lowpower/lowpower.mk
 
 .PHONY: lib synth equiv-synth equiv-layout check-cells slvt check-banned
 

@@ -1,0 +1,53 @@
+# POWER RECOVERY (RELEASE 1.4)
+# The speed grade with a clock gate on every memory clock pin. Its sources are the grade's patched
+# sources with the patches of lowpower/ on top, and its constraints are the grade's. A folder of its
+# own holds them where the release's rules look for sources and constraints, as for the grade.
+LOWPOWER_DIR ?= build/lowpower
+LOWPOWER_SRC := $(LOWPOWER_DIR)/src
+LOWPOWER_ROOT := $(LOWPOWER_DIR)/root
+LOWPOWER_CONSTRAINTS := $(LOWPOWER_DIR)/constraints
+LOWPOWER_DESIGN := $(LOWPOWER_DIR)/design.json
+LOWPOWER_LAYOUT_DIR := $(LOWPOWER_DIR)/layout
+LOWPOWER_CONFIG := lowpower/config.mk
+LOWPOWER_PATCHES ?= $(sort $(wildcard lowpower/*.patch))
+LOWPOWER_STAMP := build/stamps/$(notdir $(LOWPOWER_DIR))_src.sha
+LOWPOWER_SIGNOFF_CONFIG := signoff/tsd_1g25_lp.toml
+LOWPOWER_MAKE = $(MAKE) --no-print-directory -C $(LOWPOWER_ROOT) THREADS=$(THREADS) LAYOUT_CONFIG=$(LOWPOWER_CONFIG) \
+  SYNTH_SDC=$(GRADE_SYNTH_SDC) -o build/lib/summary.txt -o $(abspath $(LOWPOWER_ROOT))/build/lib/summary.txt
+
+.PHONY: lowpower lowpower-src
+
+# PATCHED COPY
+$(LOWPOWER_STAMP): $(GRADE_DESIGN) FORCE
+	@$(STAMP) $@ $(GRADE_SRC)/rtl $(GRADE_SRC)/tests/cases/views_top.sdc $(GRADE_CONSTRAINTS) $(LOWPOWER_PATCHES) \
+	  eco/relocate_design.py
+
+$(LOWPOWER_DESIGN): $(LOWPOWER_STAMP)
+	rm -rf $(LOWPOWER_SRC) $(LOWPOWER_CONSTRAINTS)
+	mkdir -p $(LOWPOWER_SRC)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/model $(GRADE_SRC)/tb $(GRADE_SRC)/doc $(GRADE_SRC)/tests \
+	  $(GRADE_SRC)/design.json $(LOWPOWER_SRC)/
+	cp -r $(GRADE_CONSTRAINTS) $(LOWPOWER_CONSTRAINTS)
+	for patch in $(LOWPOWER_PATCHES); do patch -d $(LOWPOWER_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 eco/relocate_design.py $(LOWPOWER_SRC)/design.json --root $(LOWPOWER_SRC) --flow-config $(LOWPOWER_CONFIG) \
+	  --sdc $(LOWPOWER_CONSTRAINTS)/func.sdc --clock-period clk=$(GRADE_PERIOD_NS) --output $@
+
+lowpower-src: $(LOWPOWER_DESIGN)
+
+$(LOWPOWER_ROOT)/Makefile:
+	mkdir -p $(LOWPOWER_ROOT)/build/stamps $(LOWPOWER_DIR)/synth $(LOWPOWER_LAYOUT_DIR)
+	for entry in Makefile compact eco flow grade lowpower signoff tools; do \
+	  ln -sfn $(abspath $$entry) $(LOWPOWER_ROOT)/$$entry; done
+	for entry in rtl model tb tests doc; do ln -sfn $(abspath $(LOWPOWER_SRC))/$$entry $(LOWPOWER_ROOT)/$$entry; done
+	ln -sfn $(abspath $(LOWPOWER_CONSTRAINTS)) $(LOWPOWER_ROOT)/constraints
+	ln -sfn $(abspath $(LIB_DIR)) $(LOWPOWER_ROOT)/build/lib
+	ln -sfn $(abspath build/stamps/lib.sha) $(LOWPOWER_ROOT)/build/stamps/lib.sha
+	ln -sfn $(abspath $(LOWPOWER_DIR))/synth $(LOWPOWER_ROOT)/build/synth
+	ln -sfn $(abspath $(LOWPOWER_LAYOUT_DIR)) $(LOWPOWER_ROOT)/build/layout
+
+# Any synthesis, layout, view or check target of the release, made for release 1.4 (make lowpower-synth,
+# lowpower-place, lowpower-gds, lowpower-views, lowpower-ir, lowpower-check-targets, lowpower-throughput).
+lowpower-%: $(LOWPOWER_DESIGN) $(LIB_DIR)/summary.txt $(LOWPOWER_ROOT)/Makefile FORCE
+	$(LOWPOWER_MAKE) $*
+
+lowpower: lowpower-gds lowpower-views lowpower-ir
