@@ -68,7 +68,7 @@ Hold buffers by class in L2 (``make grade-hold-classes``):
      - 1,941
      - 3,504
 
-Against E1's final 4,031 (225, 652, 777 and 2,377), the functional class fell by 436 and the input ports by 86. The input-port class is the specification's minimum input delay of 0 against a clock that arrives about 190 ps after the pin at FF; the functional class is mostly register-to-register paths with little logic, which take the tree's skew as hold.
+Against E1's final 4,031 (225, 652, 777 and 2,377), the functional class fell by 436 and the input ports by 86. The input-port class makes up for the derate on two whole clock paths, the capture flop's offset from the mean arrival, the hold uncertainty and the flop's hold time, which the driving cell, the port wire and the input buffer alone do not cover (see Correction: input-port hold below). The functional class is mostly register-to-register paths with little logic, which take the tree's skew as hold.
 
 Sign-off
 --------
@@ -213,3 +213,62 @@ What was not run or stays open
 - Global routing leaves 7 gcell edges one track over the adjusted capacity, none over the real one. E1 and E2 were two attempts at the tight places; the exact pins of L2 moved them. Detailed routing is clean.
 - Hold at FF has +6.7 ps of slack in shift mode, on ``scan_in[15]``, and +6.8 ps in func mode on ``mb_header[5]``, both port inputs.
 - Mutant 107 survives sign-off's mutant check, whose runs are the locked bench's. After the sign-off runs, an own case was written for it (``tests/cases/distortion.py``, 24 macroblocks that put quadrant 3's bit 16 in the way of a decision): the bench passes it on the grade's RTL and fails it on all 24 macroblocks with the RTL form of the mutant (``make grade-probe-distortion``, ``PROBE CAUGHT: 1 of 1 runs``). Sign-off's netlist form of the mutant was not run on it.
+
+Correction: input-port hold
+---------------------------
+
+This record first gave the minimum input delay of 0 against a clock tree of about 190 ps at FF as the cause of the input-port class. That is wrong. The constraints set every port delay with sign-off's ``at_mean_arrival``, so the budget counts from the clock pin of the register nearest the mean arrival, and the tree's delay cancels between launch and capture.
+
+We timed the hold path of ``ctx_data[9]``, which reaches its capture flop through five hold buffers, at FF in func mode with ``sta``. It read the FF libraries of the restricted library with the memories' typical models, the routed netlist and SPEF of the signed-off layout (DEF checksum c7504f08...), and the grade's func constraints with the clock tree built. The reference pin is ``u_frontend.u_fwd4.transpose[5][75]$_DFFE_PP_/CLK``, at 180.2 ps early and 206.6 ps late against a mean of 193.4 ps. Lines of ``report_checks -path_delay min -format full_clock_expanded -digits 1``::
+
+      26.2   48.7 ^ clkbuf_leaf_0_clk/Y (BUFx12_ASAP7_75t_L)
+       0.2  180.2 ^ u_frontend.u_fwd4.transpose[5][75]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+       0.0  180.2 v input external delay
+       2.6  182.8 v ctx_data[9] (in)
+       8.6  191.5 v input749/Y (BUFx6f_ASAP7_75t_SL)
+      12.2  203.6 v hold5330/Y (BUFx2_ASAP7_75t_R)
+      11.4  215.0 v hold5331/Y (BUFx2_ASAP7_75t_R)
+      11.4  226.4 v hold5332/Y (BUFx2_ASAP7_75t_R)
+      11.5  237.9 v hold5333/Y (BUFx2_ASAP7_75t_R)
+      11.6  249.5 v hold5334/Y (BUFx2_ASAP7_75t_R)
+            249.5   data arrival time
+
+      29.6   55.2 ^ clkbuf_leaf_0_clk/Y (BUFx12_ASAP7_75t_L)
+       1.2  218.2 ^ u_ctx_port.capture_data[9]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+       8.0  226.2   clock uncertainty
+       0.0  226.2   clock reconvergence pessimism
+       6.1  232.4   library hold time
+            232.4   data required time
+             17.2   slack (MET)
+
+The terms that remain, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - value
+   * - OCV derate, early, on the reference register's clock path (193.4 nominal, 180.2 early)
+     - 13.2
+   * - capture flop's clock arrival against the mean (204.4 nominal)
+     - +11.0
+   * - OCV derate, late, on the capture flop's clock path (218.2 late)
+     - 13.8
+   * - common path through ``clkbuf_leaf_0_clk``, not credited (48.7 early, 55.2 late)
+     - 6.5 of the two derates
+   * - hold uncertainty
+     - 8.0
+   * - hold time of the capture flop's D pin (SDFHx1)
+     - 6.1
+   * - driving cell (BUFx2) into the port wire, early derate
+     - 2.6
+   * - the flow's input buffer and its wire, early derate
+     - 9.3
+   * - slack without the hold buffers
+     - -40.3
+   * - five hold buffers
+     - 57.4
+
+So the clock side asks for 52.1 ps (38.0 of arrival difference, 8.0 and 6.1), and the data side gives 11.9 ps before the hold buffers. The repair aims at the flow's hold margin of 10 ps on its own wire estimates, and on the extracted wires the five buffers leave 7 ps above it. The derate on the two clock paths, 27.0 ps, is the largest term, so a port needs buffers even where its flop sits at the mean. Over the 177 ``mb_`` and ``ctx_`` inputs that have hold buffers, the capture flops lie between 4.1 ps before and 11.3 ps after the mean, and their hold slack at FF is +7.9 to +39.0 ps. This timing gives a worst func hold slack of +7.1 ps at FF, against sign-off's +6.8 ps, so it is close to sign-off's timing but not the same run.
+
+The corrected sentence reads: the input-port class makes up for the 5% derate on both clock paths of about 27 ps, the common part of which is not credited, the capture flop's offset from the mean arrival of up to 11 ps, the 8 ps hold uncertainty and the flop's hold time of about 6 ps, against about 12 ps of driving cell, port wire and input buffer.
