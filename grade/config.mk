@@ -26,9 +26,17 @@ export PIN_ORDER = $(abspath compact/pin_order.txt)
 
 # PLACEMENT
 # Besides the middle band, screens cover the three places where the first global route left gcell
-# edges one M6 track over: east of the south reconstruction memory of the 8x8 size, the gap of the
-# reconstruction pair, and the east side of the south scale memory.
-export CENTRE_BAND = 0.2 0.4 0.9 0.6  0.723 0.036 0.757 0.094  0.684 0.094 0.708 0.131  0.327 0.153 0.371 0.315
+# edges one M6 track over. Each line below is one screen (west, south, east and north as fractions of
+# the core), in this order:
+#   middle band
+#   east of the south reconstruction memory of the 8x8 size
+#   gap of the reconstruction pair
+#   east side of the south scale memory
+export CENTRE_BAND = \
+  0.2 0.4 0.9 0.6 \
+  0.723 0.036 0.757 0.094 \
+  0.684 0.094 0.708 0.131 \
+  0.327 0.153 0.371 0.315
 
 # CLOCK TREE
 # ps. A path from register to register with no logic takes the skew as hold, and at 800 ps every hold
