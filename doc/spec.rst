@@ -26,8 +26,11 @@ Releases
    * - 1.3
      - exactly that of 1.1, with the pipeline changes of the speed grade in the RTL and ``clk`` at 800 ps (1.25 GHz)
      - the outline and pins of releases 1.0 and 1.1, with a power grid of its own below M8
+   * - 1.4
+     - exactly that of 1.1, with the pipeline changes of release 1.3, memory clock gates, and ``clk`` at 800 ps
+     - the outline, pins and power grid of release 1.3
 
-The RTL, reference model and testbench of releases 1.1, 1.2 and 1.3 are the committed sources with the ECO's patches (``eco/``) applied. The RTL of release 1.3 has the speed grade's patches (``grade/``) applied on top of that. A part of this specification that names no release holds for all four. A part marked "release 1.1 and later" holds for 1.1, 1.2 and 1.3, and 1.0 does not have it. A part marked "release 1.3" holds for that release only, and where it gives another figure for the same thing, such as the core period, a pipeline depth or a slot length, it replaces the unmarked text for release 1.3.
+The RTL, reference model and testbench of releases 1.1 to 1.4 are the committed sources with the ECO's patches (``eco/``) applied. The RTL of release 1.3 has the speed grade's patches (``grade/``) applied on top of that, and the RTL of release 1.4 has the power patches (``lowpower/``) on top of release 1.3's. A part of this specification that names no release holds for all five. A part marked "release 1.1 and later" holds for 1.1 to 1.4, and 1.0 does not have it. A part marked "release 1.3" holds for releases 1.3 and 1.4, and a part marked "release 1.4" for that release only. Where a marked part gives another figure for the same thing, such as the core period, a pipeline depth or a slot length, it replaces the unmarked text for its releases.
 
 Arithmetic
 ----------
@@ -249,7 +252,7 @@ With 2 lanes and ready outputs the output stage of n releases its halves about 8
 Release 1.3 pipeline and slot budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This subsection holds for release 1.3. The speed grade shortens four paths for the 800 ps clock, and each change keeps the results of release 1.1.
+This subsection holds for releases 1.3 and 1.4. The speed grade shortens four paths for the 800 ps clock, and each change keeps the results of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -519,6 +522,283 @@ Clock gating
 ~~~~~~~~~~~~
 
 The front end, both estimators, the decision and the output stage each run on a clock from their own ``tsd_clock_gate``. A gate's enable is ``start | busy`` of its unit, ORed with the domain's synchronized reset and with ``test_mode``, so that a synchronous reset reaches every flop and test mode opens every gate. The gate's test enable is ``scan_en``. Synthesis may add gates for wide register banks such as the transpose buffers.
+
+Release 1.4 memory clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This subsection holds for release 1.4. Every memory clock pin has a clock gate of its own inside the memory wrapper, so that a memory is clocked only in cycles in which it may be read or written. The macros' enable pins keep the enables of release 1.3, so a macro whose clock runs behaves as in release 1.3, and the results and cycle counts are those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - gate (``tsd_clock_gate``)
+     - clock pin
+   * - ``tsd_ram_1r1w``
+     - ``u_read_gate``
+     - ``rclk``
+   * -
+     - ``u_write_gate``
+     - ``wclk``
+   * - ``tsd_ram_sp``
+     - ``u_gate``
+     - ``clk``
+
+The cell of each gate is ``u_icg`` below it, so the read gate of the original memory is ``u_orig_ram.u_read_gate.u_icg``. A gate enable is the OR of the terms in its row below. Each term is a signal of the top or of a unit below it, named as it stands in the RTL, and is built from flops. A gate enable is high in every cycle in which its macro's enable can be high, and in a few more only where a term is wider than the request it covers. For the register files the terms are the same requests that drive the macro enable, so those gates are exact. The snapshot and scale memories serve one of several requests, chosen late in the cycle by a priority between loads, returns and register writes, or by a commit that gives way to the lanes' read. Their gates take the requests themselves. A registered copy of the served request must never drive a gate, because it is low in the cycle in which a request is first served, and the write would be lost while the register port acknowledges it.
+
+.. list-table:: Memory clock gates
+   :header-rows: 1
+
+   * - memory
+     - pin
+     - macro enable
+     - superset terms
+   * - ``u_orig_ram``
+     - ``rclk``
+     - ``orig_ren``
+     - ``u_frontend.forward_req``, ``u_frontend.recon_req``
+   * - ``u_orig_ram``
+     - ``wclk``
+     - ``input_write_enable``
+     - ``u_input.write_enable``
+   * - ``u_pred_ram``
+     - ``rclk``
+     - ``pred_ren``
+     - ``u_frontend.forward_req``, ``u_frontend.recon_req``, ``u_output.pred_ren``
+   * - ``u_pred_ram``
+     - ``wclk``
+     - ``input_write_enable``
+     - ``u_input.write_enable``
+   * - ``u_level4_ram``
+     - ``rclk``
+     - ``level4_ren``
+     - ``u_rate4.level_ren``, ``u_output.level4_ren``
+   * - ``u_level4_ram``
+     - ``wclk``
+     - ``level4_wen``
+     - ``u_frontend.level4_wen``
+   * - ``u_level8_ram``
+     - ``rclk``
+     - ``level8_ren``
+     - ``u_rate8.level_ren``, ``u_output.level8_ren``
+   * - ``u_level8_ram``
+     - ``wclk``
+     - ``level8_wen``
+     - ``u_frontend.level8_wen``
+   * - ``u_recon4_ram``
+     - ``rclk``
+     - ``recon4_ren``
+     - ``u_output.recon4_ren``
+   * - ``u_recon4_ram``
+     - ``wclk``
+     - ``recon4_wen``
+     - ``u_frontend.recon4_wen``
+   * - ``u_recon8_ram``
+     - ``rclk``
+     - ``recon8_ren``
+     - ``u_output.recon8_ren``
+   * - ``u_recon8_ram``
+     - ``wclk``
+     - ``recon8_wen``
+     - ``u_frontend.recon8_wen``
+   * - ``u_snap4_ram``
+     - ``clk``
+     - ``snap4_enable``
+     - ``u_ctx_port.load4_req``, ``u_ctx_port.return4_valid``, ``u_ctx_port.snap_req``
+   * - ``u_snap8_ram``
+     - ``clk``
+     - ``snap8_enable``
+     - ``u_ctx_port.load8_req``, ``u_ctx_port.return8_valid``, ``u_ctx_port.snap_req``
+   * - ``u_scale_fwd_ram``
+     - ``clk``
+     - ``scale_ren || fwd_commit``
+     - ``u_frontend.launch``, ``fwd_commit_request``
+   * - ``u_scale_inv_ram``
+     - ``clk``
+     - ``scale_ren || inv_commit``
+     - ``u_frontend.launch``, ``inv_commit_request``
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - high when
+   * - ``u_frontend.forward_req``
+     - the front end reads a row for the forward transforms
+   * - ``u_frontend.recon_req``
+     - an inverse transform offers a row to the reconstruction, whether or not it wins the port
+   * - ``u_output.pred_ren``, ``recon4_ren``, ``recon8_ren``
+     - the output stage requests a reconstruction beat, only while the ``rec_`` skid buffer has room for it
+   * - ``u_output.level4_ren``, ``level8_ren``
+     - the output stage requests a level word, only while the ``lev_`` skid buffer has room for it
+   * - ``u_rate4.level_ren``, ``u_rate8.level_ren``
+     - the estimator steps onto a new level word
+   * - ``u_input.write_enable``, ``u_frontend.level4_wen``, ``level8_wen``, ``recon4_wen``, ``recon8_wen``
+     - the flop that drives the macro's write enable is set
+   * - ``u_ctx_port.load4_req``, ``load8_req``
+     - the estimator's load is open, from the cycle after its start to the cycle after its last snapshot word is read
+   * - ``u_ctx_port.return4_valid``, ``return8_valid``
+     - a return word of that set is in the capture flops, taken with ``ctx_ready`` high, or at the head of the return buffer
+   * - ``u_ctx_port.snap_req``
+     - a register write into either snapshot set is pending, from the start of the access to its acknowledge
+   * - ``u_frontend.launch``
+     - the front end launches a group and reads its scale words
+   * - ``fwd_commit_request``, ``inv_commit_request``
+     - a SCALE_COMMIT to that memory is pending in ``tsd_regs``, no macroblock holds its bank, and the core is not in reset
+
+The flop-built terms cover these cases, each taken alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what happens
+     - the gate
+   * - register write into a snapshot memory
+     - ``tsd_regs`` holds the request until ``snap_ack``. The port writes the word in the first cycle in which it serves no load and no return of that set, which no single flop predicts.
+     - ``snap_req`` is high in every cycle up to and including the write, so both snapshot gates are open.
+   * - register write into a scale memory
+     - The commit waits while a macroblock holds its bank. The request rises in the cycle in which the bank is released, and the commit is granted at once unless the front end launches a group in that cycle.
+     - The commit request itself opens the gate, so the gate is open in the first grantable cycle. ``tsd_regs`` acknowledges the commit on its grant.
+   * - return word that finds the buffer empty
+     - The word taken with ``ctx_ready`` high is written from the capture flops in the next cycle, unless its set is loading, in which case it enters the buffer.
+     - ``return4_valid`` or ``return8_valid`` is high from the capture flops in that cycle, and from the buffer's head while the word waits, when the load keeps the gate open as well.
+   * - first cycle after a core reset
+     - The port flops, the return buffer, the loads and the units restart, so no read and no return is pending. A register write or a commit that was pending stays in flops of the configuration reset, which the core reset leaves alone, and can be served in this cycle, because the port's priority and the commit request are qualified by the core reset itself.
+     - ``snap_req`` and the commit requests are high in this cycle. They come from flops that the core reset does not clear, so the gates are open for the first served write.
+   * - first cycle after a register reset
+     - The configuration reset clears the pending register write or commit, the write masks, bank pointers and generations. Loads and returns go on, and an access in flight may complete or not, as the interface note says.
+     - Only loads and returns open the snapshot gates and only launches the scale gates, until the next access. No gate depends on the ``reg_clk`` side of the register port.
+   * - back-pressure on ``lev_`` or ``rec_``
+     - The output stage requests a read only while its skid buffer can take the beat, so no read is requested while the port holds it back. The front end and the estimators stop later, at their start conditions.
+     - The read gates of the level, reconstruction and prediction memories stay closed, and each macro keeps its last read data at its outputs, as with the enable low in release 1.3.
+   * - back-pressure on ``mb_ready`` or ``ctx_ready``
+     - With ``mb_ready`` low no beat is accepted and the input stage writes nothing. With ``ctx_ready`` low no word is taken, and the two buffered words are written as their sets allow.
+     - The write gates of ``u_orig_ram`` and ``u_pred_ram`` stay closed, and the snapshot gates open only for the buffered words.
+
+A gate samples its enable at its own clock pin. The gated branch behind it, to the macro's clock pin, is balanced with the leaf registers, so the gate's pin sees the clock about 75 ps before the leaves, and the gate adds its setup of 45 to 50 ps. An enable launched at a leaf register must therefore reach the gate 800 - 28 - 75 - 50 = 647 ps after its clock edge, where a release 1.3 macro enable had 800 - 28 - 50 = 722 ps at a macro clock pin balanced with the leaves. Each gate enable thus has about 70 ps less than its macro enable had. The layout places each gate beside its macro's clock pins. The write enables are single flops, the read enables are the macro enables themselves, and the snapshot and scale enables are at least one gate shallower than their macro enables.
+
+.. list-table:: Gate enable budgets at 800 ps, SS
+   :header-rows: 1
+
+   * - clock pins
+     - enable
+     - macro enable slack, release 1.3 routed
+     - left for the gate enable
+   * - ``wclk`` of all six register files
+     - one flop
+     - 412 to 512 ps
+     - 340 ps or more
+   * - ``rclk`` of ``u_orig_ram``, ``u_pred_ram``
+     - forward and reconstruction requests, output request
+     - 216, 235 ps
+     - about 145 ps
+   * - ``rclk`` of ``u_level4_ram``, ``u_level8_ram``
+     - estimator step, output request
+     - 183, 254 ps
+     - about 110 ps
+   * - ``rclk`` of ``u_recon4_ram``, ``u_recon8_ram``
+     - output request
+     - 329, 273 ps
+     - about 200 ps
+   * - ``clk`` of ``u_snap4_ram``, ``u_snap8_ram``
+     - load, return and register requests
+     - 308, 237 ps
+     - about 165 ps
+   * - ``clk`` of ``u_scale_fwd_ram``, ``u_scale_inv_ram``
+     - launch, commit request
+     - 172, 162 ps
+     - about 90 ps
+
+In synthesis of release 1.4, with ideal clocks and no wires, every gate enable has more than 300 ps of slack, and each snapshot gate enable arrives about 190 ps before its macro enable.
+
+The memory gates take their functional enables in shift mode. Their test enable is tied low in the wrappers and ``test_mode`` is not in their enables, so they are the exception to the rule that test mode opens every clock gate. The memories are outside the scan chains and their contents are undefined after a shift, so no test needs them clocked while the chains shift.
+
+Accesses and clock pulses a macroblock in the workload run of the testbench (48 macroblocks, from the first beat accepted to the last beat sent) are given below. In release 1.3 every memory clock pin pulses in every cycle, 16 pins for 308.1 cycles a macroblock at 2 lanes and 278.0 at 8 lanes. The level memories take half-word writes at 2 lanes.
+
+.. list-table:: Memory activity a macroblock, workload
+   :header-rows: 1
+
+   * - memory
+     - pin
+     - accesses, 2 lanes
+     - pulses, 2 lanes
+     - accesses, 8 lanes
+     - pulses, 8 lanes
+   * - ``u_orig_ram``, ``u_pred_ram``
+     - ``rclk``
+     - 96 reads
+     - 96
+     - 96 reads
+     - 96
+   * - ``u_orig_ram``, ``u_pred_ram``
+     - ``wclk``
+     - 32 writes
+     - 32
+     - 32 writes
+     - 32
+   * - ``u_level4_ram``
+     - ``rclk``
+     - 65.33 reads
+     - 65.33
+     - 65.33 reads
+     - 65.33
+   * - ``u_level8_ram``
+     - ``rclk``
+     - 126.67 reads
+     - 126.67
+     - 126.67 reads
+     - 126.67
+   * - ``u_level4_ram``, ``u_level8_ram``
+     - ``wclk``
+     - 128 writes
+     - 128
+     - 64 writes
+     - 64
+   * - ``u_recon4_ram``
+     - ``rclk``
+     - 0.67 reads
+     - 0.67
+     - 0.67 reads
+     - 0.67
+   * - ``u_recon8_ram``
+     - ``rclk``
+     - 31.33 reads
+     - 31.33
+     - 31.33 reads
+     - 31.33
+   * - ``u_recon4_ram``, ``u_recon8_ram``
+     - ``wclk``
+     - 32 writes
+     - 32
+     - 32 writes
+     - 32
+   * - ``u_snap4_ram``
+     - ``clk``
+     - 11 reads
+     - 12
+     - 11 reads
+     - 12
+   * - ``u_snap8_ram``
+     - ``clk``
+     - 9 reads
+     - 10
+     - 9 reads
+     - 10
+   * - ``u_scale_fwd_ram``, ``u_scale_inv_ram``
+     - ``clk``
+     - 32 reads
+     - 32
+     - 32 reads
+     - 32
+   * - all 16 pins
+     -
+     - 884
+     - 886
+     - 756
+     - 758
+
+The snapshot gates open once more than their memories are read, in the cycle after the last word of a load, when the estimator's request is still high. Every read serves a use. The original and prediction rows are read once for the forward transforms and once for each reconstruction, whose reads of one row come 10 to 40 cycles apart. Each estimator reads each level word once, and the output stage reads the 16 words of each coded quadrant of the chosen size and one reconstruction or prediction word for each of its 32 beats. No unit reads a word that it still holds, so no read is cut.
 
 Scan
 ~~~~
