@@ -27,7 +27,7 @@ Releases
      - exactly that of 1.1, with the pipeline changes of the speed grade in the RTL and ``clk`` at 800 ps (1.25 GHz)
      - the outline and pins of releases 1.0 and 1.1, with a power grid of its own below M8
    * - 1.4
-     - exactly that of 1.1, with the pipeline changes of release 1.3, memory clock gates, and ``clk`` at 800 ps
+     - exactly that of 1.1, with the pipeline changes of release 1.3, memory and register clock gates, and ``clk`` at 800 ps
      - the outline, pins and power grid of release 1.3
 
 The RTL, reference model and testbench of releases 1.1 to 1.4 are the committed sources with the ECO's patches (``eco/``) applied. The RTL of release 1.3 has the speed grade's patches (``grade/``) applied on top of that, and the RTL of release 1.4 has the power patches (``lowpower/``) on top of release 1.3's. A part of this specification that names no release holds for all five. A part marked "release 1.1 and later" holds for 1.1 to 1.4, and 1.0 does not have it. A part marked "release 1.3" holds for releases 1.3 and 1.4, and a part marked "release 1.4" for that release only. Where a marked part gives another figure for the same thing, such as the core period, a pipeline depth or a slot length, it replaces the unmarked text for its releases.
@@ -347,12 +347,12 @@ All ten memories are the kit's fake SRAMs, behind ``tsd_ram_1r1w`` (fakeregfile,
      - fakeram7_64x256
      - ``32b + r`` and ``32b + 6 + 4r + k``: see the interface note, section Register port
 
-A write of part of a word uses the write mask. No memory is read and written at the same address in one cycle.
+A write of part of a word uses the write mask. At 2 lanes a step of the lanes gives two levels of each size, half a level word, and releases 1.0 to 1.3 write each half with the mask, two writes a word. In release 1.4 the levels of an even step are held one step and written together with those of the odd step, one whole-word write a word in the cycle of the second half-word write of release 1.3. A word is therefore complete in its memory in the same cycle as before, and every level and reconstruction write mask of release 1.4 is all ones. No memory is read and written at the same address in one cycle.
 
 Units
 -----
 
-Every unit is one module in ``rtl/``. Clock-gated units get their gated clock from the top.
+Every unit is one module in ``rtl/``. Clock-gated units get their gated clock from the top. In release 1.4 gates also stand inside the memory wrappers and some units (section Release 1.4 memory clock gates).
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +437,7 @@ Signals between units are in the ``clk`` domain and active high. A start is a on
    * - ``level4_wen``, ``level4_waddr``, ``level4_wdata``, ``level4_wmask``
      - out
      - 1, 7, 64, 64
-     - 4x4 level memory write port. ``level8_*`` likewise
+     - 4x4 level memory write port. ``level8_*`` likewise. The mask selects half a word at 2 lanes and is all ones at 4 and 8 lanes, and all ones at every lane count in release 1.4
    * - ``recon4_wen``, ``recon4_waddr``, ``recon4_wdata``, ``recon4_wmask``
      - out
      - 1, 6, 64, 64
@@ -521,12 +521,12 @@ In test mode each synchronized reset is replaced by its pin, so that resets are 
 Clock gating
 ~~~~~~~~~~~~
 
-The front end, both estimators, the decision and the output stage each run on a clock from their own ``tsd_clock_gate``. A gate's enable is ``start | busy`` of its unit, ORed with the domain's synchronized reset and with ``test_mode``, so that a synchronous reset reaches every flop and test mode opens every gate. The gate's test enable is ``scan_en``. Synthesis may add gates for wide register banks such as the transpose buffers.
+The front end, both estimators, the decision and the output stage each run on a clock from their own ``tsd_clock_gate``. A gate's enable is ``start | busy`` of its unit, ORed with the domain's synchronized reset and with ``test_mode``, so that a synchronous reset reaches every flop and test mode opens every gate. The gate's test enable is ``scan_en``. Synthesis may add gates for wide register banks such as the transpose buffers. Release 1.4 adds explicit gates on 21 register banks inside the units, given in section Release 1.4 register clock gates.
 
 Release 1.4 memory clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This subsection holds for release 1.4. Every memory clock pin has a clock gate of its own inside the memory wrapper, so that a memory is clocked only in cycles in which it may be read or written. The macros' enable pins keep the enables of release 1.3, so a macro whose clock runs behaves as in release 1.3, and the results and cycle counts are those of release 1.3.
+This subsection holds for release 1.4. Every memory clock pin has a clock gate of its own inside the memory wrapper, so that a memory is clocked only in cycles in which it may be read or written. The macros' enable pins keep the enables of release 1.3, so a macro whose clock runs behaves as in release 1.3, and the results and cycle counts are those of release 1.3. The level memories' write enables at 2 lanes are the exception, with one write a word in place of two, and each word is complete in the same cycle as in release 1.3 (section Memories).
 
 .. list-table::
    :header-rows: 1
@@ -714,7 +714,7 @@ In synthesis of release 1.4, with ideal clocks and no wires, every gate enable h
 
 The memory gates take their functional enables in shift mode. Their test enable is tied low in the wrappers and ``test_mode`` is not in their enables, so they are the exception to the rule that test mode opens every clock gate. The memories are outside the scan chains and their contents are undefined after a shift, so no test needs them clocked while the chains shift.
 
-Accesses and clock pulses a macroblock in the workload run of the testbench (48 macroblocks, from the first beat accepted to the last beat sent) are given below. In release 1.3 every memory clock pin pulses in every cycle, 16 pins for 308.1 cycles a macroblock at 2 lanes and 278.0 at 8 lanes. The level memories take half-word writes at 2 lanes.
+Accesses and clock pulses a macroblock in the workload run of the testbench (48 macroblocks, from the first beat accepted to the last beat sent) are given below. In release 1.3 every memory clock pin pulses in every cycle, 16 pins for 308.1 cycles a macroblock at 2 lanes and 278.0 at 8 lanes. Releases 1.0 to 1.3 write the level memories in half words at 2 lanes, 128 writes a macroblock each, where release 1.4 writes 64 whole words at both lane counts.
 
 .. list-table:: Memory activity a macroblock, workload
    :header-rows: 1
@@ -751,8 +751,8 @@ Accesses and clock pulses a macroblock in the workload run of the testbench (48 
      - 126.67
    * - ``u_level4_ram``, ``u_level8_ram``
      - ``wclk``
-     - 128 writes
-     - 128
+     - 64 writes
+     - 64
      - 64 writes
      - 64
    * - ``u_recon4_ram``
@@ -793,12 +793,142 @@ Accesses and clock pulses a macroblock in the workload run of the testbench (48 
      - 32
    * - all 16 pins
      -
-     - 884
-     - 886
+     - 756
+     - 758
      - 756
      - 758
 
 The snapshot gates open once more than their memories are read, in the cycle after the last word of a load, when the estimator's request is still high. Every read serves a use. The original and prediction rows are read once for the forward transforms and once for each reconstruction, whose reads of one row come 10 to 40 cycles apart. Each estimator reads each level word once, and the output stage reads the 16 words of each coded quadrant of the chosen size and one reconstruction or prediction word for each of its 32 beats. No unit reads a word that it still holds, so no read is cut.
+
+Release 1.4 register clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This subsection holds for release 1.4. Twenty-one register banks that release 1.3 clocks in every cycle of their unit's clock have a ``tsd_clock_gate`` of their own in the unit that holds them. Five of them hold state that changes in few cycles, and sixteen are pipeline stages of the input stage, the transforms and the reconstruction (1,844 flops). Unlike the memory gates, they follow the rule of section Clock gating. Each enable is ORed with the synchronized reset of its bank's domain (``rst`` for the core reset, ``cfg_rst`` for the configuration reset) and with ``test_mode``, and each test enable is ``scan_en``.
+
+A state bank's gate is open in every cycle in which the bank can change. The staging gate opens for every register access, not for staging writes alone, because the address decode is held in ``reg_clk`` flops and would put a clock crossing on the enable. A pipeline stage's gate takes the input of the stage's valid flop, so the stage loads only in the cycles that set its valid. In release 1.3 a stage also captured data in the other cycles, which no reader used, since every reader of a stage is qualified by the stage's valid. A gated stage holds its value in those cycles instead, so the results and cycle counts are those of release 1.3. The reconstruction's wait stage takes the read request, a superset of the grant that sets its valid, so a row that waits while the forward reads hold the port loads the stage without harm.
+
+In the table, tags are the first, last, half, quadrant and size flags that travel with a stage's data. Flops are counted in the synthesized netlist, and the open share is that of the workload window's cycles at 2 lanes.
+
+.. list-table:: Register clock gates
+   :header-rows: 1
+
+   * - gate (``tsd_clock_gate``)
+     - bank
+     - enable
+     - flops
+     - open, 2 lanes
+   * - ``u_regs.u_stage_gate``
+     - ``fwd_stage``, ``inv_stage``
+     - ``start_access || cfg_rst || test_mode``
+     - 512
+     - never
+   * - ``u_ctx_port.u_buffer_gate``
+     - ``buffer_entry``
+     - ``capture_taken || rst || test_mode``
+     - 70
+     - never
+   * - ``u_ctx_port.u_commit_gate``
+     - ``written``, ``generation``, ``committed_bank``
+     - ``return_valid || snap_req || cfg_rst || test_mode``
+     - 40
+     - never
+   * - ``u_input.u_sum_gate``
+     - ``quadrant_sum``
+     - ``sum_valid || rst || test_mode``
+     - 88
+     - 10.4%
+   * - ``u_frontend.u_recon.u_sum_gate``
+     - ``dist4``, ``dist8``, ``row_count``
+     - ``sum_valid || start || rst || test_mode``
+     - 183
+     - 21%
+   * - ``u_input.u_write_gate``
+     - ``write_address``, ``orig_write_data``, ``pred_write_data``, tags
+     - ``take_first || take_next || rst || test_mode``
+     - 139
+     - 10.4%
+   * - ``u_input.u_diff_gate``
+     - ``diff_magnitude``, tags
+     - ``write_enable || rst || test_mode``
+     - 69
+     - 10.4%
+   * - ``u_input.u_square_gate``
+     - ``square_high``, ``square_cross``, ``square_low``, tags
+     - ``diff_valid || rst || test_mode``
+     - 197
+     - 10.4%
+   * - ``u_input.u_pair_gate``
+     - ``pair_sum``, tags
+     - ``square_valid || rst || test_mode``
+     - 73
+     - 10.4%
+   * - ``u_input.u_beat_sum_gate``
+     - ``beat_sum``, tags
+     - ``pair_valid || rst || test_mode``
+     - 24
+     - 10.4%
+   * - ``u_frontend.u_fwd4.u_column_gate``
+     - ``column_block``, ``column_index``, ``column_data``
+     - ``column_read || rst || test_mode``
+     - 68
+     - 20.8%
+   * - ``u_frontend.u_fwd8.u_column_gate``
+     - ``column_index``, ``column_data``
+     - ``column_read || rst || test_mode``
+     - 205
+     - 10.4%
+   * - ``u_frontend.u_inv4.u_row_gate``
+     - ``row_index``, ``row_bank``, ``row_side``, ``row_data``
+     - ``row_read || rst || test_mode``
+     - 78
+     - 20.8%
+   * - ``u_frontend.u_inv4.u_column_gate``
+     - ``column_index``, ``column_write_side``, ``column_data``
+     - ``column_read || rst || test_mode``
+     - 87
+     - 20.8%
+   * - ``u_frontend.u_inv8.u_row_gate``
+     - ``row_index``, ``row_data``
+     - ``row_read || rst || test_mode``
+     - 163
+     - 10.4%
+   * - ``u_frontend.u_inv8.u_column_gate``
+     - ``column_index``, ``column_data``
+     - ``column_read || rst || test_mode``
+     - 195
+     - 10.4%
+   * - ``u_frontend.u_recon.u_wait_gate``
+     - ``wait_addr``, ``wait_residual``, tags
+     - ``read_req || rst || test_mode``
+     - 89
+     - 20.8%
+   * - ``u_frontend.u_recon.u_data_gate``
+     - ``data_addr``, ``data_residual``, tags
+     - ``wait_valid || rst || test_mode``
+     - 89
+     - 20.8%
+   * - ``u_frontend.u_recon.u_write_gate``
+     - ``recon4_waddr``, ``recon4_wdata``, ``recon8_waddr``, ``recon8_wdata``, ``write_difference``, tags
+     - ``data_valid || rst || test_mode``
+     - 215
+     - 20.8%
+   * - ``u_frontend.u_recon.u_square_gate``
+     - ``square``, tags
+     - ``recon4_wen || recon8_wen || rst || test_mode``
+     - 131
+     - 20.8%
+   * - ``u_frontend.u_recon.u_row_sum_gate``
+     - ``row_sum``, tags
+     - ``square_valid || rst || test_mode``
+     - 22
+     - 20.8%
+   * - all 21 gates
+     -
+     -
+     - 2,737
+     -
+
+A register gate samples its enable at its own clock pin, as a memory gate does, so its enable has less of the period than the bank's data. In synthesis with ideal clocks the worst register gate enable has 279 ps of slack, at ``u_frontend.u_inv8.u_row_gate``.
 
 Scan
 ~~~~
