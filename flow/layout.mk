@@ -19,16 +19,17 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   REPORTS_DIR=$(abspath $(LAYOUT_DIR))/reports OBJECTS_DIR=$(abspath $(LAYOUT_DIR))/objects
 FLOW_STAGE = $(FLOW_MAKE) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(2).log; exit 1; }
 
-LAYOUT_SETTINGS = $(sort flow/config.mk $(LAYOUT_CONFIG))
+# A derivative's file names the settings file that it includes, if not the release's.
+LAYOUT_SETTINGS = $(sort flow/config.mk $(LAYOUT_CONFIG) $(LAYOUT_BASE_CONFIG))
 FLOW_SETTINGS = $(LAYOUT_SETTINGS) tools/layout_tools.mk
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(FUNC_SDC_FILE) \
-  $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_TCL) $(MACRO_PLACES_TCL) $(PDN_TCL) $(POST_PDN_TCL)
+  $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_TCL) $(MACRO_PLACES_TCL) $(PDN_TCL) $(POST_PDN_TCL) flow/memory_clocks.tcl
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(PRE_GLOBAL_PLACE_TCL) \
   $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_IO_PLACEMENT_TCL) $(PIN_ORDER) $(PIN_POSITIONS) \
   $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 MODE_INPUTS = $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/modes.tcl
 CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(MODE_INPUTS) $(PRE_CTS_TCL) \
-  $(POST_CTS_TCL) flow/scan_order.tcl flow/scan_chains.tcl
+  $(POST_CTS_TCL) flow/scan_order.tcl flow/scan_chains.tcl flow/memory_clocks.tcl
 ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(MODE_INPUTS) $(PRE_GLOBAL_ROUTE_TCL) \
   $(POST_GLOBAL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(POST_FILLCELL_TCL)
 FINISH_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LIBRARY_INPUTS) $(FLOW_SETTINGS) $(MODE_INPUTS) $(POST_DENSITY_FILL_TCL) \

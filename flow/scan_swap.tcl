@@ -40,14 +40,19 @@ puts "scan: $swapped flops swapped to SDFH"
 # CLOCK GATE TEST ENABLES
 # Synthesis ties the test enable of the clock gates it infers low, and shift would stop behind them, so
 # each such pin moves to scan_en. A gate whose test enable is on any other net stops the run.
+# The memories are outside the chains, so the gates that clock a memory keep their test enable tied low
+# and take their functional enable in shift too.
+source [file join [file dirname [info script]] memory_clocks.tcl]
+set memory_gates [memory_clock_gates $block]
 set opened 0
+set kept 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set test_enable [$inst findITerm SE]
   set net [$test_enable getNet]
-  if {$net eq $scan_enable} {
+  if {$net eq $scan_enable && $inst ni $memory_gates} {
     continue
   }
   set tied 0
@@ -60,6 +65,10 @@ foreach inst [$block getInsts] {
   }
   if {!$tied} {
     error "clock gate [$inst getName] has its test enable on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+  }
+  if {$inst in $memory_gates} {
+    incr kept
+    continue
   }
   $test_enable disconnect
   $test_enable connect $scan_enable
@@ -92,6 +101,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan: $opened inferred clock gates moved to scan_en, $removed idle ties removed"
+if {$kept} {
+  puts "scan: $kept memory clock gates keep their test enable tied low"
+}
 
 # Timing-driven placement would rebuffer scan_en with weak inverter pairs, since the net is a constant
 # in both modes and carries no timing. The stitching builds its tree instead.
