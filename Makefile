@@ -111,13 +111,13 @@ ci-early: build/layout/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def -j $(THREADS) --out build/signoff/ci_early
 
 # SIGN-OFF
-# The whole sign-off run of each configuration, release 1.0, ECO 1, the compact derivative and the
-# speed grade, which records its figures in runs/signoff.csv, each followed by our own checks on its
-# routed design. Every check runs even after one fails, and the target fails if any did.
+# The whole sign-off run of each configuration, release 1.0, ECO 1, the compact derivative, the speed
+# grade and its power recovery, which records its figures in runs/signoff.csv, each followed by our own
+# checks on its routed design. Every check runs even after one fails, and the target fails if any did.
 LAYOUT_NETLISTS := $(SYNTH_NETLIST) build/layout/3_place.def build/layout/4_cts.def build/layout/5_route.def \
 	build/layout/6_final.def
 
-.PHONY: signoff signoff-layouts derivative-layouts signoff-own
+.PHONY: signoff signoff-layouts derivative-layouts speed-grade-layouts signoff-own
 
 signoff: signoff-layouts
 	@status=0; \
@@ -129,16 +129,21 @@ signoff: signoff-layouts
 	$(MAKE) --no-print-directory compact-signoff-own || status=1; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory grade-signoff-own || status=1; \
+	signoff run $(LOWPOWER_SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory lowpower-signoff-own || status=1; \
 	exit $$status
 
-# Release 1.0 with its ECO, the derivative and the speed grade are independent layouts.
+# Release 1.0 with its ECO, the derivative, the speed grade and release 1.4 are independent layouts.
 RELEASE_LAYOUTS := build/layout/6_final.gds $(VIEW_FILES) build/layout/ir/ir.rpt eco-views eco-ir
 
 signoff-layouts: $(LIB_DIR)/summary.txt $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
 	@$(call SIDE_BY_SIDE,$(RELEASE_LAYOUTS),derivative-layouts,signoff_derivatives)
 
 derivative-layouts:
-	@$(call SIDE_BY_SIDE,compact,grade grade-ir-liberty,signoff_grade)
+	@$(call SIDE_BY_SIDE,compact,speed-grade-layouts,signoff_speed_grades)
+
+speed-grade-layouts:
+	@$(call SIDE_BY_SIDE,grade grade-ir-liberty,lowpower lowpower-ir-liberty,signoff_lowpower)
 
 # A derivative passes the sources it was built from, and the files that its view check must take as
 # they are, since options that keep make from remaking a file do not reach a make call of a recipe.

@@ -68,24 +68,28 @@ grade: grade-gds grade-views grade-ir
 # OWN CHECKS ON THE GRADE
 # The release's own checks run in the grade's folder on the grade's sources and layout. The grade adds
 # the abstract's supply pins against release 1.0's, and its drop target, with each memory at 1.5 mW and
-# at its Liberty power. The supply and drop checks must reject their bad cases.
+# at its Liberty power. The supply and drop checks must reject their bad cases. Release 1.4 runs the
+# same checks in its own folder: $(1) is the folder's make call and $(2) its build folder.
 GRADE_FINAL = $(foreach file,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds,-o build/layout/$(file))
 GRADE_DROP_TARGET := 1.7
-GRADE_DROP_REPORTS = $(GRADE_LAYOUT_DIR)/ir/ir.rpt $(GRADE_LAYOUT_DIR)/ir_liberty/ir.rpt
-GRADE_LEF_CHECK = python3 flow/check_lef.py --lef $(GRADE_LAYOUT_DIR)/views/tsd.lef --def $(GRADE_LAYOUT_DIR)/6_final.def
+GRADE_OWN_CHECKS = \
+	$(1) $(GRADE_FINAL) signoff-own OWN_MAKE_FLAGS="$(GRADE_FINAL)" || failed="$$failed release-checks"; \
+	python3 flow/check_lef.py --lef $(2)/layout/views/tsd.lef --def $(2)/layout/6_final.def \
+	  --supply-reference build/layout/views/tsd.lef || failed="$$failed supply-pins"; \
+	python3 flow/check_lef.py --lef $(2)/layout/views/tsd.lef --def $(2)/layout/6_final.def \
+	  --supply-reference tests/cases/supply_reference_moved.lef > $(2)/supply_bad.log 2>&1 \
+	  && failed="$$failed supply-pins-bad"; \
+	grep -q "supply pin VDD has a shape at (200.96, 2.151, 202.56, 138.249) that the reference lacks" \
+	  $(2)/supply_bad.log || failed="$$failed supply-pins-bad"; \
+	python3 flow/ir_target.py $(2)/layout/ir/ir.rpt $(2)/layout/ir_liberty/ir.rpt --target $(GRADE_DROP_TARGET) \
+	  || failed="$$failed drop"; \
+	python3 flow/ir_target.py $(2)/layout/ir/ir.rpt --target 0.1 > $(2)/drop_bad.log 2>&1 \
+	  && failed="$$failed drop-bad"; \
+	grep -q "^FAIL .*VDD drops" $(2)/drop_bad.log || failed="$$failed drop-bad"
 
 grade-signoff-own: grade-gds grade-views grade-ir grade-ir-liberty build/layout/views/tsd.lef
 	@failed=""; \
-	$(GRADE_MAKE) $(GRADE_FINAL) signoff-own OWN_MAKE_FLAGS="$(GRADE_FINAL)" || failed="$$failed release-checks"; \
-	$(GRADE_LEF_CHECK) --supply-reference build/layout/views/tsd.lef || failed="$$failed supply-pins"; \
-	$(GRADE_LEF_CHECK) --supply-reference tests/cases/supply_reference_moved.lef > $(GRADE_DIR)/supply_bad.log 2>&1 \
-	  && failed="$$failed supply-pins-bad"; \
-	grep -q "supply pin VDD has a shape at (200.96, 2.151, 202.56, 138.249) that the reference lacks" \
-	  $(GRADE_DIR)/supply_bad.log || failed="$$failed supply-pins-bad"; \
-	python3 flow/ir_target.py $(GRADE_DROP_REPORTS) --target $(GRADE_DROP_TARGET) || failed="$$failed drop"; \
-	python3 flow/ir_target.py $(GRADE_LAYOUT_DIR)/ir/ir.rpt --target 0.1 > $(GRADE_DIR)/drop_bad.log 2>&1 \
-	  && failed="$$failed drop-bad"; \
-	grep -q "^FAIL .*VDD drops" $(GRADE_DIR)/drop_bad.log || failed="$$failed drop-bad"; \
+	$(call GRADE_OWN_CHECKS,$(GRADE_MAKE),$(GRADE_DIR)); \
 	$(MAKE) --no-print-directory grade-probe-distortion || failed="$$failed distortion-probe"; \
 	if [ -n "$$failed" ]; then echo "grade-signoff-own: failed:$$failed"; exit 1; fi; \
 	echo "grade-signoff-own: all own checks passed on the grade's layout"

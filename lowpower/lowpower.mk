@@ -15,7 +15,7 @@ LOWPOWER_SIGNOFF_CONFIG := signoff/tsd_1g25_lp.toml
 LOWPOWER_MAKE = $(MAKE) --no-print-directory -C $(LOWPOWER_ROOT) THREADS=$(THREADS) LAYOUT_CONFIG=$(LOWPOWER_CONFIG) \
   SYNTH_SDC=$(GRADE_SYNTH_SDC) -o build/lib/summary.txt -o $(abspath $(LOWPOWER_ROOT))/build/lib/summary.txt
 
-.PHONY: lowpower lowpower-src
+.PHONY: lowpower lowpower-src lowpower-signoff-own lowpower-ci lowpower-ci-function lowpower-ci-layout
 
 # PATCHED COPY
 $(LOWPOWER_STAMP): $(GRADE_DESIGN) FORCE
@@ -51,3 +51,32 @@ lowpower-%: $(LOWPOWER_DESIGN) $(LIB_DIR)/summary.txt $(LOWPOWER_ROOT)/Makefile 
 	$(LOWPOWER_MAKE) $*
 
 lowpower: lowpower-gds lowpower-views lowpower-ir
+
+include lowpower/checks.mk
+include lowpower/layout_checks.mk
+
+# OWN CHECKS ON RELEASE 1.4
+# The grade's own checks in release 1.4's folder, the gate probe, and the mean clock arrival against
+# release 1.3's, each with its failing case.
+lowpower-signoff-own: lowpower-gds lowpower-views lowpower-ir lowpower-ir-liberty build/layout/views/tsd.lef
+	@failed=""; \
+	$(call GRADE_OWN_CHECKS,$(LOWPOWER_MAKE),$(LOWPOWER_DIR)); \
+	$(MAKE) --no-print-directory lowpower-probe-gates || failed="$$failed gate-probe"; \
+	$(MAKE) --no-print-directory lowpower-arrival-target || failed="$$failed arrival"; \
+	$(MAKE) --no-print-directory lowpower-arrival-target-bad || failed="$$failed arrival-bad"; \
+	if [ -n "$$failed" ]; then echo "lowpower-signoff-own: failed:$$failed"; exit 1; fi; \
+	echo "lowpower-signoff-own: all own checks passed on release 1.4's layout"
+
+# CONTINUOUS INTEGRATION
+# The locked bench with its mutants and coverage on release 1.4's RTL and, beside it, its synthesis and
+# placement with the target checks and the early sign-off.
+lowpower-ci: $(LOWPOWER_DESIGN) $(LOWPOWER_ROOT)/Makefile
+	@$(call SIDE_BY_SIDE,lowpower-ci-function,lowpower-ci-layout,ci_lowpower_layout)
+
+lowpower-ci-function:
+	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out build/signoff/ci_lowpower_function
+
+lowpower-ci-layout: lowpower-check-targets lowpower-check-targets-pin-position-bad
+	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --early $(LOWPOWER_LAYOUT_DIR)/3_place.def -j $(THREADS) \
+	  --out build/signoff/ci_lowpower_early
