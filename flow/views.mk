@@ -77,10 +77,14 @@ $(VIEWS_CHECK_DIR)/block_%.txt: $(VIEW_FILES) $(SDC_FILE) flow/interfaces.tcl fl
 	VIEW_CORNER=$* VIEW_REPORT=$@ VIEWS_DIR=$(VIEWS_DIR) $(STA_RUN) flow/views_block.tcl > $(@:.txt=.log) 2>&1 \
 	  || { tail -20 $(@:.txt=.log); exit 1; }
 
+# READBACK_BALANCE, where given, is the views folder of the release whose insertion delay the top keeps.
+READBACK_BALANCE ?=
+
 $(VIEWS_CHECK_DIR)/top_%.txt: $(VIEW_FILES) tests/cases/views_top.v tests/cases/views_top.sdc flow/interfaces.tcl \
-  flow/views_readback.tcl
+  flow/views_readback.tcl $(READBACK_BALANCE:%=%/tsd_slow.lib)
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	VIEW_CORNER=$* VIEW_REPORT=$@ VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/views_readback.tcl > $(@:.txt=.log) 2>&1 \
+	VIEW_CORNER=$* VIEW_REPORT=$@ VIEWS_DIR=$(VIEWS_DIR) READBACK_BALANCE=$(READBACK_BALANCE) \
+	  $(LAYOUT_RUN) flow/views_readback.tcl > $(@:.txt=.log) 2>&1 \
 	  || { tail -20 $(@:.txt=.log); exit 1; }
 
 SDC_REPORTS = $(foreach check,$(SDC_CHECKS),$(VIEWS_CHECK_DIR)/source_$(check).txt $(VIEWS_CHECK_DIR)/written_$(check).txt)

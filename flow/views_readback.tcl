@@ -78,11 +78,19 @@ proc interpolate {points values x} {
   return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }
 
+# A part taken in place of another release is read back against the top's balance for that release,
+# whose timing model then gives the insertion delay.
+set balance $model
+if {[info exists ::env(READBACK_BALANCE)] && $::env(READBACK_BALANCE) ne ""} {
+  set balance $::env(READBACK_BALANCE)/tsd_$corner.lib
+}
+
 foreach {clock outside} {clk clk_outside reg_clk reg_clk_outside} {
   set slew [get_property [get_pins u_tsd/$clock] slew_max_rise]
-  set latency [tree_latency $model $clock $slew]
+  set latency [tree_latency $balance $clock $slew]
   set_clock_latency -source $latency [get_clocks $outside]
-  puts [format "read-back %s: %s slew %.1f ps, neighbours' registers at %.1f ps" $corner $clock $slew $latency]
+  puts [format "read-back %s: %s slew %.1f ps, neighbours' registers at %.1f ps from %s" $corner $clock $slew \
+    $latency [file tail [file dirname $balance]]/[file tail $balance]]
 }
 
 # PORT SLACKS

@@ -12,8 +12,10 @@ LOWPOWER_CONFIG := lowpower/config.mk
 LOWPOWER_PATCHES ?= $(sort $(wildcard lowpower/*.patch))
 LOWPOWER_STAMP := build/stamps/$(notdir $(LOWPOWER_DIR))_src.sha
 LOWPOWER_SIGNOFF_CONFIG := signoff/tsd_1g25_lp.toml
+# The views are read back against release 1.3's insertion delay, to which the chip's tree is balanced.
 LOWPOWER_MAKE = $(MAKE) --no-print-directory -C $(LOWPOWER_ROOT) THREADS=$(THREADS) LAYOUT_CONFIG=$(LOWPOWER_CONFIG) \
-  SYNTH_SDC=$(GRADE_SYNTH_SDC) -o build/lib/summary.txt -o $(abspath $(LOWPOWER_ROOT))/build/lib/summary.txt
+  SYNTH_SDC=$(GRADE_SYNTH_SDC) -o build/lib/summary.txt -o $(abspath $(LOWPOWER_ROOT))/build/lib/summary.txt \
+  READBACK_BALANCE=$(abspath $(GRADE_LAYOUT_DIR))/views
 
 .PHONY: lowpower lowpower-src lowpower-signoff-own lowpower-ci lowpower-ci-function lowpower-ci-layout
 
@@ -58,7 +60,7 @@ include lowpower/layout_checks.mk
 # OWN CHECKS ON RELEASE 1.4
 # The grade's own checks in release 1.4's folder, the gate probe, and the mean clock arrival against
 # release 1.3's, each with its failing case.
-lowpower-signoff-own: lowpower-gds lowpower-views lowpower-ir lowpower-ir-liberty build/layout/views/tsd.lef
+lowpower-signoff-own: lowpower-gds lowpower-views lowpower-ir lowpower-ir-liberty build/layout/views/tsd.lef grade-views
 	@failed=""; \
 	$(call GRADE_OWN_CHECKS,$(LOWPOWER_MAKE),$(LOWPOWER_DIR)); \
 	$(MAKE) --no-print-directory lowpower-probe-gates || failed="$$failed gate-probe"; \
