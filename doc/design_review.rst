@@ -257,3 +257,53 @@ The plan for the 1.25 GHz speed grade (release 1.3) was read against the require
      - minor
      - The grade's constraints are written from the release's by ``flow/period_sdc.py``, which sets the core period in func mode and turns each written bound of shift mode into one variable, the func period of 800 ps. It fails if the release's files no longer have the expected lines.
      - sign-off's ``exceptions`` and ``sdc`` checks on the grade, and the grade's constraints in ``build/grade/constraints``
+
+Power-recovery review
+---------------------
+
+The plan for release 1.4, memory clock gating of the speed grade, was read against the requirements, the whole plan, the released specification, the memory wrappers, the constraints, the clock-tree hooks, the run records and the kit's memory Liberty. Nothing was run for it. Two findings are serious and five minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - The clock-tree hook takes every memory clock pin off its net before the tree is built and puts each memory back on a buffer of its own, found by a walk that never passes a clock gate. With a gate in the wrapper the pins would come back straight onto the gate's output: a small gate driving a macro pin takes about 150 ps at SS with a 310 ps transition, past the 60 ps clock slew bound, read data would launch that much later (about 325 ps left after a read instead of 475), and about 70 ps more hold at FF on some 1,200 memory inputs would need thousands of buffers.
+     - serious
+     - Behind a release 1.4 setting, the gates' clock pins come off the tree instead, and after it each gate stands beside its memory's clock pins on a tap of the register tree, chosen to bring the pins to the mean register arrival, with a BUFx12 from the gate to the pins. Every gate enable is budgeted about 70 ps earlier than a release 1.3 macro enable (specification, Release 1.4 memory clock gates). Releases 1.0 to 1.3 run the hook as before.
+     - run r18: each memory pin's arrival and slew at the tree stage against release 1.3's, the memory-input hold class, sign-off's ``slack``, ``electrical`` and ``clocks`` checks
+   * - P2
+     - "Computed a cycle earlier and registered" cannot hold for the snapshot and scale memories, whose enables arbitrate register-port writes against port traffic. A registered copy of the scale commit's grant is 0 in the first grantable cycle and in the first cycle after a core reset, so the macro would see its enables with no clock edge while ``rb_ack`` rises, and the table word would be lost. Deciding a context return a cycle earlier would put a gate on the ``ctx_`` input (17.8 ps of slack at SS) or halve the return rate.
+     - serious
+     - Each gate enable is a flop-built superset of its macro's enable: the load, return and register-write requests for the snapshot memories, the launch and the commit request for the scale memories, and the macros keep their exact enables. The specification works through register writes, an empty return buffer, the first cycle after each reset and back-pressure on every output. The context port keeps its ``ctx_`` paths and return rate.
+     - the locked bench on release 1.4's RTL (``registers``, ``banks``, ``contexts``, ``core_reset``, ``register_reset``), and the gate probe (``make lowpower-probe-gates``), which catches a gate one cycle late and a gate held open
+   * - P3
+     - The plan's access counts were too low: about 884 memory clock pulses a macroblock at 2 lanes against the plan's 344, so about 9.8 mW for the memory clocks and about 41 mW in all.
+     - minor
+     - The counts come from the workload run on the RTL (``tools/memory_activity.sh``): 884 enable cycles of 4,930 pulses in release 1.3, 758 pulses in release 1.4 at 2 and 8 lanes. The estimate was made from them before any layout.
+     - runs r16 and r17
+   * - P4
+     - ``power_mw`` averages the whole workload run, including about 16 us of resets and table set-up ahead of the macroblocks. With gating the set-up draws far less than the traffic, so the average would understate the steady power and the current a copy.
+     - minor
+     - The 50 mW goal is judged over the window in which macroblocks flow (16,243 to 28,075 ns of the run at 800 ps), release 1.3 is measured again over the same window (96.3 mW against 85.4 over the whole run), and both figures are reported.
+     - sign-off's ``power`` check with the window of ``signoff/tsd_1g25_lp.toml``, run r16
+   * - P5
+     - A cap of 3,504 hold buffers is the best of release 1.3's three layouts of one netlist (4,260, 4,031, 3,504), and "64,323 plus the gates" left out the gates' buffers and any enable flops.
+     - minor
+     - Hold buffers are held within release 1.3's spread of 3,504 to 4,260, counted by class at each stage with the memory-input class on its own, and every added instance is counted.
+     - ``make lowpower-hold-classes`` and run r18
+   * - P6
+     - "Taken in place of release 1.3 without a change" was held by no target, while the chip balances its tree to release 1.3's mean port-register arrivals and a rebuilt tree moved them by 35 ps before.
+     - minor
+     - Each mean arrival of ``clk`` within 10 ps of release 1.3's at SS, TT and FF, held by buffers in front of the root, and ``reg_clk`` brought to release 1.3's too. The views' read-back runs at 800 ps.
+     - ``make lowpower-arrival-target`` and its failing case, the views' read-back, run r18
+   * - P7
+     - The plan allowed CI 25 minutes, while the requirements aim at 20 and a fresh clone took 12 minutes with the grade's chain.
+     - minor
+     - Release 1.4's chain runs beside the others, and a fresh clone was timed before and after its rules landed.
+     - CI time on a fresh clone, in the README
