@@ -142,7 +142,8 @@ signoff-layouts: $(LIB_DIR)/summary.txt $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
 derivative-layouts:
 	@$(call SIDE_BY_SIDE,compact,speed-grade-layouts,signoff_speed_grades)
 
-speed-grade-layouts:
+# Release 1.4's sources are made from the grade's, so both copies are made before the two layouts start.
+speed-grade-layouts: $(LIB_DIR)/summary.txt $(GRADE_DESIGN) $(LOWPOWER_DESIGN)
 	@$(call SIDE_BY_SIDE,grade grade-ir-liberty,lowpower lowpower-ir-liberty,signoff_lowpower)
 
 # A derivative passes the sources it was built from, and the files that its view check must take as
