@@ -343,3 +343,92 @@ Open or weak in release 1.3:
 - The layout places 64,323 instances, 29% above the planned 50,000, at the smallest lane count.
 - Two control mutants survive the locked bench: 100, as in release 1.x, and 107, new, bit 16 of the grade's 4x4 distortion sum of quadrant 3, which follows the other quadrants' sums in the mutant and matters only when a quadrant's squared error reaches 65,536, which no case of the locked bench reaches. The bench and its runs stay locked for the grade, so sign-off still counts 107 as surviving. Our own case ``tests/cases/distortion`` puts that bit in the way of a decision in each of its 24 macroblocks, and ``make grade-probe-distortion`` (part of ``make grade-signoff-own``) shows that the bench passes it on the grade's RTL and fails it on every macroblock with the RTL form of the mutant (``tests/cases/probes/recon_dist4_bit16.patch``). Sign-off's own netlist mutant was not run on that case.
 - Sign-off's ``rtl`` check proves all but 125 of 53,686 compare points, in ``u_decide.partial_high``, which rest on 20,000 random cycles. Our own equivalence run proves the final netlist equal to the grade's RTL.
+
+Release 1.4, power recovery
+---------------------------
+
+Release 1.4 is release 1.3 with a clock gate on each of the 16 memory clock pins and on 21 register banks, for the four copies of the 4Kp120 SoC, which take it in place of release 1.3 with no change. ``lowpower/`` holds its settings and four RTL patches, applied after the grade's to a copy of the sources, and it runs the release's synthesis, layout, view and check rules in ``build/lowpower``. The kit's memory views charge 1.345 pJ on each edge of a memory clock pin whether or not the memory is accessed, so release 1.3's 16 pins drew 53.8 mW of its 96.3 mW over the workload's macroblock traffic. The patches gate each memory clock pin to the cycles that can access it, write each level word once at 2 lanes in place of two half words, and gate the register banks that are idle in most cycles (runs r16 and r17).
+
+Its sign-off (``signoff/tsd_1g25_lp.toml``) includes the grade's locked limits unchanged and adds the power goal of at most 50 mW, measured over the window of the workload run in which macroblocks flow (16,243 to 28,075 ns), where release 1.3 draws 96.3 mW. Figures from run r18, beside release 1.3's from r15 and r16. The drop target of 1.7%, the mean arrivals within 10 ps of release 1.3's and the hold-buffer spread are the project's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured (r18)
+     - release 1.3
+   * - power over the window, TT, 800 ps
+     - at most 50 mW (goal)
+     - 43.7 mW, 10.8 nJ a macroblock; 29.6 mW over the whole run
+     - 96.3 mW, 23.7 nJ; 85.4 mW
+   * - setup, ``func``, SS
+     - 800 ps, slack at least 0
+     - +6.4 ps (``ctx_data[2]``), TNS 0 (+90.3 ps at TT, +133.8 ps at FF)
+     - +16.8 ps
+   * - hold, ``func``, FF
+     - slack at least 0
+     - +4.6 ps (``rb_addr[9]``)
+     - +6.8 ps
+   * - setup and hold, ``shift``
+     - 5 ns, slack at least 0
+     - setup +100.4 ps at SS against the 800 ps bound, hold +9.7 ps at FF
+     - +182.8 ps, +6.7 ps
+   * - throughput; front end at 2 lanes
+     - at most 320; within 1 cycle of 302
+     - 304 at 2 lanes, 274 at 8; 302
+     - 304, 274; 302
+   * - outline, pins, straps
+     - release 1.x's
+     - unchanged, all 451 pins at release 1.0's position, supply pins the same as release 1.0's abstract
+     - the same
+   * - mean clock arrival, ``clk`` at SS, TT, FF
+     - within 10 ps of release 1.3's
+     - 327.1, 241.6, 193.5 ps (``reg_clk`` 252.8, 186.4, 148.5)
+     - 331.3, 243.5, 193.7 (254.1, 189.2, 152.0)
+   * - port registers of ``clk``
+     - within 40 ps of the mean
+     - 21.6 ps
+     - 18.9 ps
+   * - global route
+     - no gcell edge over capacity before detailed routing
+     - 3 edges one track over the adjusted capacity, none over the real one (12 after the first routes)
+     - 7 (13)
+   * - static IR drop
+     - at most 2% each rail; own target 1.7%
+     - 0.47% on VDD, 0.58% on VSS at 43.7 mW; 0.53% and 0.46% with 1.5 mW a memory, 0.91% and 0.89% with the memories' Liberty power
+     - 1.30%, 1.54%
+   * - hold buffers by class
+     - within release 1.3's spread, 3,504 to 4,260
+     - 3,375 after the tree, 4,017 final: 365 memory inputs, 654 scan hops, 705 input ports, 2,293 functional
+     - 2,956, 3,504 (207, 665, 691, 1,941)
+   * - placed instances
+     - release 1.3's plus the additions
+     - 64,147 (56,145 at synthesis, with the 37 gates)
+     - 64,323 (56,696)
+   * - SLVT share, cell list, DRC, LVS, router, equivalence
+     - as release 1.3
+     - 7.3%, clean, clean, proved
+     - 6.7%, clean, clean, proved
+   * - scan
+     - 16 chains, 15 on ``clk`` within one flop
+     - 1,141 to 1,142 flops on ``clk``, 81 on ``reg_clk``, shift simulation passes
+     - 1,150 to 1,151
+   * - coverage, mutants
+     - 90%; 85% and 70% killed
+     - 99.86%, 99.60%; 28 of 30, 18 of 20
+     - the same
+
+.. figure:: images/lowpower.png
+
+   Release 1.4's placed layout of run r18, drawn by ``make lowpower-floorplan-image`` with the colours of release 1.0's picture. The plan is release 1.3's. The memory gates and their buffers go beside the memories' clock pins in the clock-tree stage, after this picture.
+
+``make lowpower`` lays out release 1.4 in ``build/lowpower`` (layout, views and IR drop), ``make lowpower-ir-liberty`` adds the drop with the memories' Liberty power, ``make lowpower-signoff-own`` runs our own checks on it (the grade's, the gate probe ``make lowpower-probe-gates`` and the mean arrival against release 1.3's ``make lowpower-arrival-target``), and any layout, view or check target of the release runs for it with the prefix ``lowpower-``. ``tools/memory_activity.sh`` counts each memory's accesses and clock pulses a macroblock over the workload's window, and ``lowpower/power_classes.py`` splits a sign-off power run by class.
+
+Open or weak in release 1.4:
+
+- The memory-input hold buffers rose from 207 to 365, most on the write data of ``u_scale_fwd_ram`` and the input memories. The memory clock pins arrive at the mean register arrival and the gated launch registers are on the mean too, so these come from the new placement, not from the tree, and the tree does not fix them (run r18).
+- Setup slack at SS is +6.4 ps, at the context port's input, and hold slack at FF +4.6 ps, at a register-port input.
+- Sign-off's mutant 10, the clock of the context port's buffer gate inverted, survives. A proof of the port's buffer shows it equal at the cycle level, so no bench run can catch it.
+- The saving rests on the kit's fake memory views, which charge every clock edge the same with or without an access. A real memory view, whose clock power falls with its chip enable, would show less, and every power figure here is an estimate.
+- The placed instances, 64,147, are still 28% above the planned 50,000.

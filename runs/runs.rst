@@ -166,3 +166,33 @@ One row a run that decided something. Timing is at the slow corner in mode ``fun
      - 7 gcell edges one track over the adjusted capacity (13 after the first routes), none over the real one
      - 0 router, 0 deck
      - die 29,310, cells 11,494
+   * - r16 power breakdown, release 1.3
+     - dee0fea
+     - sign-off's power on release 1.3's final DEF, over the workload window and the whole run; access counts on the RTL
+     - 64,323 (release 1.3's)
+     -
+     -
+     -
+     -
+     -
+     - 96.3 mW over the window, 85.4 mW over the run
+   * - r17 release 1.4 RTL and trials
+     - d2bb1de
+     - four RTL patches; trial layouts a (patches 1, 2) and c (all four) to GDS with sign-off's power
+     - a 5,445 hold buffers, c 4,029
+     - c +6.5 (flow, SS)
+     - 0
+     - c +4.4 (flow, FF)
+     - not recorded
+     - c 0 router
+     - a 47.7 mW, c 43.7 mW over the window
+   * - r18 power recovery, release 1.4
+     - f6947a9
+     - GDS, whole sign-off run at 800 ps with the 50 mW goal, SIGNOFF PASS
+     - 64,147 without fill, taps or memories (56,145 synthesis)
+     - +6.4 (SS)
+     - 0
+     - +4.6 (FF, func), +9.7 (FF, shift)
+     - 3 gcell edges one track over the adjusted capacity (12 after the first routes), none over the real one
+     - 0 router, 0 deck
+     - die 29,310, cells 11,445; 43.7 mW over the window

@@ -1,31 +1,33 @@
 # Hvar-TSD
 
-Hvar-TSD is the luma transform-size decision unit of an H.264 High-profile inter encoder. For each 16x16 macroblock it forms the residual, runs both the 4x4 and the 8x8 integer transforms, quantizes, dequantizes and reconstructs both exactly, estimates the CABAC rate of both level sets from working context states, and picks the transform size and the luma coded-block pattern with the lowest Lagrangian cost. The chosen levels stream to the entropy coder and the chosen reconstruction to the deblocking filter. It is one hardened partition on ASAP7 with ten SRAM macros and two quantizer lanes. The current release, 1.3, runs `clk` at 800 ps (1.25 GHz) on the outline and pins of release 1.0, which ran at 943 ps (1.06 GHz).
+Hvar-TSD is the luma transform-size decision unit of an H.264 High-profile inter encoder. For each 16x16 macroblock it forms the residual, runs both the 4x4 and the 8x8 integer transforms, quantizes, dequantizes and reconstructs both exactly, estimates the CABAC rate of both level sets from working context states, and picks the transform size and the luma coded-block pattern with the lowest Lagrangian cost. The chosen levels stream to the entropy coder and the chosen reconstruction to the deblocking filter. It is one hardened partition on ASAP7 with ten SRAM macros and two quantizer lanes. Release 1.3 runs `clk` at 800 ps (1.25 GHz) on the outline and pins of release 1.0, which ran at 943 ps (1.06 GHz). The current release, 1.4, is release 1.3 with a clock gate on every memory clock pin and on the idle register banks, and draws 43.7 mW where release 1.3 draws 96.3 mW while macroblocks flow.
 
-![Release 1.3](doc/images/grade.png)
+![Release 1.4](doc/images/lowpower.png)
 
-Release 1.3 placed (`make grade-floorplan-image`): registers coloured by unit, logic cells dark grey, pins yellow. Input stage red, forward transforms orange, quantizer lanes yellow, register port white, inverse transforms and reconstruction green, rate estimators cyan, decision and output blue, context port magenta. The pictures of every release are in the release notes ([Hvar-TSD releases](doc/releases.rst)).
+Release 1.4 placed (`make lowpower-floorplan-image`): registers coloured by unit, logic cells dark grey, pins yellow. Input stage red, forward transforms orange, quantizer lanes yellow, register port white, inverse transforms and reconstruction green, rate estimators cyan, decision and output blue, context port magenta. The pictures of every release are in the release notes ([Hvar-TSD releases](doc/releases.rst)).
 
 ## Targets
 
-Release 1.3 is signed off in run r15, release 1.0 in run r10 (records in `runs/`). Timing is at SS 0.63 V 100 C with 5% OCV and the specification's uncertainties, hold at FF. Figures through a memory rest on its typical-only model and are estimates.
+Release 1.4 is signed off in run r18, release 1.3 in run r15 (records in `runs/`). Timing is at SS 0.63 V 100 C with 5% OCV and the specification's uncertainties, hold at FF. Figures through a memory, the power among them, rest on its typical-only model and are estimates.
 
-| target | limit | release 1.3 (r15) | release 1.0 (r10) |
+| target | limit | release 1.4 (r18) | release 1.3 (r15) |
 |---|---|---|---|
-| setup, `func`, SS | slack at least 0 at the `clk` period | +16.8 ps at 800 ps, TNS 0 | +24.7 ps at 943 ps, TNS 0 |
-| hold, `func`, FF | slack at least 0 | +6.8 ps | +8.5 ps |
-| setup and hold, `shift` | 5 ns, slack at least 0 | +182.8 ps, +6.7 ps | +224.8 ps, +9.0 ps |
-| throughput (`bench_cycles_per_mb`) | at most 320 | 304 at 2 lanes, 274 at 8 | 303, 274 |
-| outline, utilization | 3:2, frozen die of 29,310 um2 | 208.764 x 140.400 um, 55.30% | the same, 53.26% |
-| placed instances | about 50,000 | 64,323 (56,696 at synthesis) | 59,495 (51,507) |
-| static IR drop, sign-off's memory power | at most 2% each rail (1.7% our own for 1.3) | 1.30% VDD, 1.54% VSS at 85.4 mW, memories 70.2 mW | 1.75% at 75.1 mW, memories 62.0 mW |
-| static IR drop, 1.5 mW a memory | | 0.68%, 0.81% | 0.76% |
-| SLVT share | at most 32% of cells | 6.7%, every register LVT | 8.5% |
+| power while macroblocks flow, TT | at most 50 mW (our goal for 1.4) | 43.7 mW (29.6 mW over the whole workload run) | 96.3 mW (85.4 mW) |
+| setup, `func`, SS | slack at least 0 at 800 ps | +6.4 ps, TNS 0 | +16.8 ps, TNS 0 |
+| hold, `func`, FF | slack at least 0 | +4.6 ps | +6.8 ps |
+| setup and hold, `shift` | 5 ns, slack at least 0 | +100.4 ps, +9.7 ps | +182.8 ps, +6.7 ps |
+| throughput (`bench_cycles_per_mb`) | at most 320 | 304 at 2 lanes, 274 at 8 | the same |
+| outline, pins, supply straps | release 1.0's | unchanged | unchanged |
+| mean `clk` arrival, SS / TT / FF | within 10 ps of release 1.3's (ours) | 327.1 / 241.6 / 193.5 ps | 331.3 / 243.5 / 193.7 ps |
+| placed instances | about 50,000 | 64,147 (56,145 at synthesis) | 64,323 (56,696) |
+| hold buffers | within 3,504 to 4,260 (ours for 1.4) | 4,017, 365 at memory inputs | 3,504, 207 |
+| static IR drop, sign-off's memory power | at most 2% each rail (1.7% our own) | 0.47% VDD, 0.58% VSS | 1.30%, 1.54% |
+| SLVT share | at most 32% of cells | 7.3%, every register LVT | 6.7% |
 | DRC, LVS, router, equivalence | clean, proved | clean, proved | clean, proved |
-| scan | 16 chains, 15 on `clk` within one flop | 1,150 to 1,151 flops on `clk`, 81 on `reg_clk` | 1,128 to 1,129, 81 |
-| port registers of `clk` | within 5% of the period of the mean arrival | 18.9 ps of 40 ps | 11.2 ps of 47 ps |
-| coverage, lines and branches | 90% | 99.86%, 99.60% | 99.85%, 99.60% |
-| mutants killed, all and control | 85%, 70% | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 |
+| scan | 16 chains, 15 on `clk` within one flop | 1,141 to 1,142 flops on `clk`, 81 on `reg_clk` | 1,150 to 1,151, 81 |
+| port registers of `clk` | within 5% of the period of the mean arrival | 21.6 ps of 40 ps | 18.9 ps |
+| coverage, lines and branches | 90% | 99.86%, 99.60% | the same |
+| mutants killed, all and control | 85%, 70% | 28 of 30, 18 of 20 | the same |
 
 ## Releases
 
@@ -35,8 +37,9 @@ Release 1.3 is signed off in run r15, release 1.0 in run r10 (records in `runs/`
 | 1.1 | 5edd884 | 1.0 with ECO 1, the transform-size bias (TSIZE_BIAS at 0x010), on the routed 1.0 database | r11, `signoff/tsd.toml` and `signoff/tsd_eco.toml` | SIGNOFF PASS for both |
 | 1.2 | bb588db | 1.1's function on a compact outline (die 24,196 um2), laid out from the start | r13, `signoff/tsd_compact.toml` | SIGNOFF PASS |
 | 1.3 | a6c7770 | speed grade: 1.1's function with `clk` at 800 ps on release 1.x's outline, pins and straps, laid out from the start | r15, `signoff/tsd_1g25.toml` | SIGNOFF PASS |
+| 1.4 | f6947a9 | power recovery: 1.3 with clock gates on the 16 memory clock pins and 21 idle register banks, taken in place of 1.3 | r18, `signoff/tsd_1g25_lp.toml` | SIGNOFF PASS |
 
-`eco/` holds ECO 1 as patches of the RTL, model and bench with its layout scripts, `compact/` the settings of release 1.2 and `grade/` those of release 1.3 with its four RTL patches. The release notes give each release's targets, pictures, sign-off and open items.
+`eco/` holds ECO 1 as patches of the RTL, model and bench with its layout scripts, `compact/` the settings of release 1.2, `grade/` those of release 1.3 with its four RTL patches, and `lowpower/` those of release 1.4 with its four RTL patches. The release notes give each release's targets, pictures, sign-off and open items.
 
 ## Status
 
@@ -44,14 +47,17 @@ Every release has SIGNOFF PASS from a whole sign-off run and passes all our own 
 
 ## Open
 
-- Release 1.3 leaves 7 gcell edges one track over the adjusted capacity after global routing, none over the real one. Detailed routing is clean.
-- Release 1.3's hold slack at FF is +6.7 ps in shift mode (`scan_in[15]`) and +6.8 ps in func mode (`mb_header[5]`). It places 3,504 hold buffers, 691 of them behind input ports. The port budgets count from the mean clock arrival, so the tree's delay cancels, and those buffers make up for the 5% OCV derate on both clock paths (about 27 ps), the capture flop's offset from the mean (up to 11 ps), the 8 ps hold uncertainty and the flop's hold time against about 12 ps of driving cell, port wire and input buffer (run r15, section Correction: input-port hold).
-- Release 1.3 places 64,323 instances, 29% above the planned 50,000, at the smallest lane count.
-- Control mutant 107 survives the locked bench in release 1.3, and only our own case catches it. Sign-off's `rtl` check leaves 125 of 53,686 compare points to 20,000 random cycles, and our own equivalence run proves the whole netlist.
-- The specification's limits give `scan_en` no budget in shift mode, so it is bounded like the asynchronous inputs, to one func period from the pin with no hold check, rather than by an input delay of its own.
-- Mutants 22 (a clock gate's test enable) and 27 (a context reloaded before use) survive in every release and change nothing seen at the ports, as far as we can tell. Their equivalence proofs ended without an answer (`tools/mutant_equiv.sh`). Mutant 100 is proved equal at the unit's boundary, but sign-off still counts it as surviving.
-- The memories' figures (power, IR drop, timing through them) rest on the kit's fake memory views, and sign-off's drop charges each memory its model's power plus 1.5 mW, more than the specification's 1.5 mW.
-- `duplicates` still shows much of the walk of `tsd_rate4` repeated in `tsd_rate8`, and port lists repeated in the bench and the test wrappers. The ECO's picture and chain-file code share their common parts with the release's scripts (`flow/layout_picture.py`, `flow/scan_chains.tcl`), with the release's and the ECO's outputs unchanged byte for byte.
+- Release 1.4's memory-input hold buffers rose from release 1.3's 207 to 365, most on the write data of the forward scale memory and the input memories. The memory clock pins arrive at the mean register arrival and the gated launch registers are on the mean too, so they come from the new placement and the tree does not fix them (run r18).
+- Release 1.4's slacks are small: setup +6.4 ps at SS at the context port's input, hold +4.6 ps at FF at a register-port input.
+- Sign-off's mutant 10 of release 1.4, the clock of the context port's buffer gate inverted, survives. A proof of the port's buffer shows it equal at the cycle level, so no bench run can catch it. Control mutants 100 and 107 of release 1.3 survive in release 1.4 as 101 and 108; only our own case catches 107 (`make grade-probe-distortion`, on release 1.3's RTL).
+- The power saving rests on the kit's fake memory views, which charge every memory clock edge the same with or without an access. A real memory view would show less. Every power and drop figure is an estimate, and sign-off's drop charges each memory its model's power plus 1.5 mW.
+- Global routing leaves gcell edges one track over the adjusted capacity, none over the real one: 3 in release 1.4, 7 in release 1.3. Detailed routing is clean.
+- Release 1.4 places 64,147 instances and release 1.3 64,323, about 28% above the planned 50,000, at the smallest lane count.
+- The input-port hold buffers (705 in release 1.4, 691 in release 1.3) make up for the 5% OCV derate on both clock paths, the capture flop's offset from the mean, the 8 ps hold uncertainty and the flop's hold time, since the port budgets count from the mean arrival (run r15, section Correction: input-port hold).
+- Sign-off's `rtl` check leaves some compare points of `u_decide.partial_high` to 20,000 random cycles, and our own equivalence run proves the whole netlist.
+- The specification's limits give `scan_en` no budget in shift mode, so it is bounded like the asynchronous inputs, to one func period from the pin with no hold check.
+- Mutants 22 (a clock gate's test enable) and 27 (a context reloaded before use) survive in every release and change nothing seen at the ports, as far as we can tell. Their equivalence proofs ended without an answer (`tools/mutant_equiv.sh`).
+- `duplicates` still shows much of the walk of `tsd_rate4` repeated in `tsd_rate8`, and port lists repeated in the bench and the test wrappers.
 
 ## Use
 
@@ -67,10 +73,10 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface note, design review, integration notes, release notes, for releases 1.0 to 1.3 |
+| `doc/` | specification, interface note, design review, integration notes, release notes, for releases 1.0 to 1.4 |
 | `rtl/`, `tb/`, `model/` | SystemVerilog, one module a file; testbench, reset bench and memory models; bit-exact reference model and vector generator |
 | `tests/cases/` | generated bench vectors and the bad inputs of our own checks |
 | `constraints/`, `flow/` | SDC for modes `func` and `shift`; settings and hooks of the layout flow, restricted library, scan, views, pictures, own checks |
 | `signoff/`, `runs/` | sign-off configurations, locked limits and pending items; table of runs, records, recorded sign-off figures |
 | `tools/` | everything specific to the tools: synthesis script, command lines, tool README |
-| `eco/`, `compact/`, `grade/` | releases 1.1, 1.2 and 1.3: patches, settings, memory places, pin order and make rules |
+| `eco/`, `compact/`, `grade/`, `lowpower/` | releases 1.1, 1.2, 1.3 and 1.4: patches, settings, memory places, pin order, make rules and release 1.4's power scripts |
