@@ -42,7 +42,7 @@ Release 1.3 took every memory clock pin off its net before the tree was built an
      - 347.1
      - 338.0
 
-Every pin is within 12.4 ps of the mean, against -20.5 to +25.8 ps in release 1.3, and each register file's pins have 28 to 30 ps of slew instead of 50 ps, since each pin has a buffer of its own. The worst gate enable had +152 ps of setup at the tree stage (``u_frontend.u_fwd4.block_full[0]`` into the inverse scale memory's gate), as the specification's budget expects.
+Every pin is within 12.4 ps of the mean, against -20.5 to +25.8 ps in release 1.3, and each register file's pins have 28 to 30 ps of slew instead of 50 ps, since each pin has a buffer of its own. On the first trial with patch 1 alone, the worst gate enable had +152 ps of setup at the tree stage (``u_frontend.u_fwd4.block_full[0]`` into the inverse scale memory's gate), as the specification's budget expects; on the final layout the gates' enable pins are among the setup endpoints that sign-off's slack check passes.
 
 The tree builder's insertion delay follows the netlist: the first trial of release 1.4 came 34 ps earlier than release 1.3. The chip balances to release 1.3's arrivals, so buffers go in front of each root until the mean at SS is as close as it gets to a target (``CLOCK_MEAN_ARRIVAL``): ``clk`` 341 ps at the tree stage, which is release 1.3's routed 331.3 ps plus the 9.5 ps by which trial c fell from the tree stage to the routed layout, and ``reg_clk`` 259 ps, release 1.3's own mean at the tree stage. The final tree has one BUFx12-sized root buffer on ``clk`` (337.3 ps) and four on ``reg_clk`` (258.7 ps).
 
@@ -155,6 +155,59 @@ Sign-off's figures against release 1.3's (run r15, and run r16 for release 1.3's
    * - cycles a macroblock at 2 and 8 lanes, front end at 2 lanes
      - 304, 274, 302
      - 304, 274, 302
+
+Power by class (``lowpower/power_classes.py`` on each sign-off power run, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.3, window
+     - release 1.4, window
+     - release 1.3, whole run
+     - release 1.4, whole run
+   * - memory clock pins
+     - 53.80
+     - 8.27
+     - 53.80
+     - 3.48
+   * - other memory pins and leakage
+     - 1.51
+     - 1.52
+     - 1.38
+     - 1.39
+   * - fixed 1.5 mW a memory
+     - 15.00
+     - 15.00
+     - 15.00
+     - 15.00
+   * - clock-tree buffers and gates
+     - 8.02
+     - 6.41
+     - 4.67
+     - 3.42
+   * - registers
+     - 12.01
+     - 7.75
+     - 7.23
+     - 4.00
+   * - combinational logic
+     - 5.34
+     - 4.46
+     - 2.90
+     - 2.08
+   * - hold buffers
+     - 0.62
+     - 0.29
+     - 0.44
+     - 0.28
+   * - total
+     - 96.30
+     - 43.71
+     - 85.41
+     - 29.64
+
+The fixed 15 mW that the specification gives the memories is now a third of the window's figure, and the 16 memory clock pins take 8.3 mW for 758 pulses a macroblock.
 
 The sign-off's drop charges every memory 1.5 mW on top of its model's power, and the models' power fell with the gated clocks, so the drop fell with it. The context port's input is now the worst setup path at SS, as in releases 1.0 and 1.1. Every figure that goes through a memory rests on the kit's fake memory views and is an estimate, and the saving's size rests on those views, which charge every clock edge the same with or without an access. A real memory view, whose clock power falls with its chip enable, would show less saving.
 
