@@ -79,7 +79,7 @@ check-banned: $(LIB_DIR)/summary.txt
 SIGNOFF_CONFIG := signoff/tsd.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-release ci-derivatives ci-model ci-function ci-flow ci-early
+.PHONY: ci ci-release ci-derivatives ci-speed-grades ci-model ci-function ci-flow ci-early
 
 # The release's steps and the derivative's placement run side by side once their common inputs stand.
 # Each side is a make call of its own, whose log is printed when it ends.
@@ -95,9 +95,13 @@ ci: $(LIB_DIR)/summary.txt $(ECO_SYNTH_NETLIST)
 
 ci-release: ci-model ci-function check-banned check-targets-bad ci-flow ci-early eco-ci eco-derive-bad
 
-# The compact derivative's and the speed grade's chains, side by side.
+# The compact derivative's, the speed grade's and release 1.4's chains, side by side.
 ci-derivatives:
-	@$(call SIDE_BY_SIDE,compact-ci,grade-ci,ci_grade)
+	@$(call SIDE_BY_SIDE,compact-ci,ci-speed-grades,ci_speed_grades)
+
+# Release 1.4's sources are made from the grade's, so both copies are made before the two chains start.
+ci-speed-grades: $(GRADE_DESIGN) $(LOWPOWER_DESIGN)
+	@$(call SIDE_BY_SIDE,grade-ci,lowpower-ci,ci_lowpower)
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model

@@ -71,9 +71,10 @@ lowpower-signoff-own: lowpower-gds lowpower-views lowpower-ir lowpower-ir-libert
 
 # CONTINUOUS INTEGRATION
 # The locked bench with its mutants and coverage on release 1.4's RTL and, beside it, its synthesis and
-# placement with the target checks and the early sign-off.
+# placement with the target checks and the early sign-off, within the grade's time budget.
 lowpower-ci: $(LOWPOWER_DESIGN) $(LOWPOWER_ROOT)/Makefile
-	@$(call SIDE_BY_SIDE,lowpower-ci-function,lowpower-ci-layout,ci_lowpower_layout)
+	@timeout $(GRADE_CI_BUDGET) bash -c '$(call SIDE_BY_SIDE,lowpower-ci-function,lowpower-ci-layout,ci_lowpower_layout)' \
+	  || { echo "lowpower-ci: failed or over $(GRADE_CI_BUDGET) s"; exit 1; }
 
 lowpower-ci-function:
 	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
