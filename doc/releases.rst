@@ -429,6 +429,6 @@ Open or weak in release 1.4:
 
 - The memory-input hold buffers rose from 207 to 365, most on the write data of ``u_scale_fwd_ram`` and the input memories. The memory clock pins arrive at the mean register arrival and the gated launch registers are on the mean too, so these come from the new placement, not from the tree, and the tree does not fix them (run r18).
 - Setup slack at SS is +6.4 ps, at the context port's input, and hold slack at FF +4.6 ps, at a register-port input.
-- Sign-off's mutant 10, the clock of the context port's buffer gate inverted, survives. A proof of the port's buffer shows it equal at the cycle level, so no bench run can catch it.
+- Sign-off's mutant 10, the clock of the context port's buffer gate inverted, survives. A proof of the port's buffer shows it equal at the cycle level, so no bench run can catch it. Control mutants 101 and 107 are release 1.3's 100 and 107, and only our own case catches 107 (``make lowpower-probe-distortion``).
 - The saving rests on the kit's fake memory views, which charge every clock edge the same with or without an access. A real memory view, whose clock power falls with its chip enable, would show less, and every power figure here is an estimate.
 - The placed instances, 64,147, are still 28% above the planned 50,000.

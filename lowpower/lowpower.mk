@@ -17,7 +17,7 @@ LOWPOWER_MAKE = $(MAKE) --no-print-directory -C $(LOWPOWER_ROOT) THREADS=$(THREA
   SYNTH_SDC=$(GRADE_SYNTH_SDC) -o build/lib/summary.txt -o $(abspath $(LOWPOWER_ROOT))/build/lib/summary.txt \
   READBACK_BALANCE=$(abspath $(GRADE_LAYOUT_DIR))/views
 
-.PHONY: lowpower lowpower-src lowpower-signoff-own lowpower-ci lowpower-ci-function lowpower-ci-layout
+.PHONY: lowpower lowpower-src lowpower-signoff-own lowpower-probe-distortion lowpower-ci lowpower-ci-function lowpower-ci-layout
 
 # PATCHED COPY
 $(LOWPOWER_STAMP): $(GRADE_DESIGN) FORCE
@@ -58,16 +58,23 @@ include lowpower/checks.mk
 include lowpower/layout_checks.mk
 
 # OWN CHECKS ON RELEASE 1.4
-# The grade's own checks in release 1.4's folder, the gate probe, and the mean clock arrival against
-# release 1.3's, each with its failing case.
+# The grade's own checks in release 1.4's folder, the gate probe, the grade's case for mutant 107, and the
+# mean clock arrival against release 1.3's, each with its failing case.
 lowpower-signoff-own: lowpower-gds lowpower-views lowpower-ir lowpower-ir-liberty build/layout/views/tsd.lef grade-views
 	@failed=""; \
 	$(call GRADE_OWN_CHECKS,$(LOWPOWER_MAKE),$(LOWPOWER_DIR)); \
 	$(MAKE) --no-print-directory lowpower-probe-gates || failed="$$failed gate-probe"; \
+	$(MAKE) --no-print-directory lowpower-probe-distortion || failed="$$failed distortion-probe"; \
 	$(MAKE) --no-print-directory lowpower-arrival-target || failed="$$failed arrival"; \
 	$(MAKE) --no-print-directory lowpower-arrival-target-bad || failed="$$failed arrival-bad"; \
 	if [ -n "$$failed" ]; then echo "lowpower-signoff-own: failed:$$failed"; exit 1; fi; \
 	echo "lowpower-signoff-own: all own checks passed on release 1.4's layout"
+
+# Sign-off's control mutant 107 of release 1.4 is the grade's: the grade's own case must catch its RTL
+# form on release 1.4's RTL too.
+lowpower-probe-distortion: $(LOWPOWER_DESIGN) $(LOWPOWER_ROOT)/Makefile
+	cd $(LOWPOWER_ROOT) && PROBE_RUN="$(GRADE_PROBE_RUN)" THREADS=$(THREADS) \
+	  tools/probe.sh $(abspath tests/cases/probes/recon_dist4_bit16.patch)
 
 # CONTINUOUS INTEGRATION
 # The locked bench with its mutants and coverage on release 1.4's RTL and, beside it, its synthesis and

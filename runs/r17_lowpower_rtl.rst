@@ -42,7 +42,7 @@ RTL changes
 
 No read was cut. No unit reads a word that it already holds: the input memories are read once for the forward transforms and once for each reconstruction, whose reads of a row come 10 to 40 cycles apart, and the level memories once by their estimator and once by the output stage where their size is chosen (64 and 16 a coded quadrant). The plan's review expected 192 reads a level memory; the workload gives 65.3 and 126.7.
 
-A mutant that holds a gate open changes power only, and sign-off's mutant check replaces one that it proves equal. On all four patches sign-off's mutant and coverage checks (``--only mutants,coverage``) gave 28 of 30 and 18 of 20 caught, none replaced, and 99.86% of lines and 99.60% of branches, as in release 1.3. A new survivor, mutant 10, inverts the clock of the context port's buffer gate (patch 5) and survives the locked bench, which cannot change; it stays open. The other three (27, 101, 108) are release 1.3's 27, 100 and 107.
+A mutant that holds a gate open changes power only, and sign-off's mutant check replaces one that it proves equal. On all four patches sign-off's mutant and coverage checks (``--only mutants,coverage``) gave 28 of 30 and 18 of 20 caught, none replaced, and 99.86% of lines and 99.60% of branches, as in release 1.3. A new survivor, mutant 10, inverts the clock of the context port's buffer gate (patch 5) and survives the locked bench, which cannot change; it stays open. The other three (27, 101, 107) are release 1.3's 27, 100 and 107, and the grade's own case for 107 (``tests/cases/distortion``) catches its RTL form on release 1.4's RTL too (``make lowpower-probe-distortion``).
 
 Trial layouts
 -------------

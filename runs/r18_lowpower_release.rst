@@ -226,5 +226,5 @@ Not run or not met
 ------------------
 
 - The memory-input hold class rose to 365 (above).
-- Survivor 10 of sign-off's mutants inverts the clock of the context port's buffer gate. A bounded and inductive proof of the port's buffer (the bank is written only when its slot is not the one being read) shows it equal to the design at the cycle level: it moves the write half a cycle earlier with the same values. No bench run can catch it, so it stays a listed survivor.
+- Survivor 10 of sign-off's mutants inverts the clock of the context port's buffer gate. A bounded and inductive proof of the port's buffer (the bank is written only when its slot is not the one being read) shows it equal to the design at the cycle level: it moves the write half a cycle earlier with the same values. No bench run can catch it, so it stays a listed survivor. Control mutants 101 and 107 are release 1.3's 100 and 107; the grade's own case catches 107's RTL form on release 1.4's RTL (``make lowpower-probe-distortion``, run after the whole sign-off and added to the own checks then).
 - The first ``make signoff`` in a fresh clone stopped after 17 minutes: the grade's and release 1.4's layouts, started side by side, both made the grade's patched sources at once. The Makefile now makes both copies before the two layouts start.

@@ -49,7 +49,7 @@ Every release has SIGNOFF PASS from a whole sign-off run and passes all our own 
 
 - Release 1.4's memory-input hold buffers rose from release 1.3's 207 to 365, most on the write data of the forward scale memory and the input memories. The memory clock pins arrive at the mean register arrival and the gated launch registers are on the mean too, so they come from the new placement and the tree does not fix them (run r18).
 - Release 1.4's slacks are small: setup +6.4 ps at SS at the context port's input, hold +4.6 ps at FF at a register-port input.
-- Sign-off's mutant 10 of release 1.4, the clock of the context port's buffer gate inverted, survives. A proof of the port's buffer shows it equal at the cycle level, so no bench run can catch it. Control mutants 100 and 107 of release 1.3 survive in release 1.4 as 101 and 108; only our own case catches 107 (`make grade-probe-distortion`, on release 1.3's RTL).
+- Sign-off's mutant 10 of release 1.4, the clock of the context port's buffer gate inverted, survives. A proof of the port's buffer shows it equal at the cycle level, so no bench run can catch it. Control mutants 100 and 107 of release 1.3 survive in release 1.4 as 101 and 107; only our own case catches 107, on either release's RTL (`make grade-probe-distortion`, `make lowpower-probe-distortion`).
 - The power saving rests on the kit's fake memory views, which charge every memory clock edge the same with or without an access. A real memory view would show less. Every power and drop figure is an estimate, and sign-off's drop charges each memory its model's power plus 1.5 mW.
 - Global routing leaves gcell edges one track over the adjusted capacity, none over the real one: 3 in release 1.4, 7 in release 1.3. Detailed routing is clean.
 - Release 1.4 places 64,147 instances and release 1.3 64,323, about 28% above the planned 50,000, at the smallest lane count.
