@@ -227,4 +227,9 @@ Not run or not met
 
 - The memory-input hold class rose to 365 (above).
 - Survivor 10 of sign-off's mutants inverts the clock of the context port's buffer gate. A bounded and inductive proof of the port's buffer (the bank is written only when its slot is not the one being read) shows it equal to the design at the cycle level: it moves the write half a cycle earlier with the same values. No bench run can catch it, so it stays a listed survivor. Control mutants 101 and 107 are release 1.3's 100 and 107; the grade's own case catches 107's RTL form on release 1.4's RTL (``make lowpower-probe-distortion``, run after the whole sign-off and added to the own checks then).
-- The first ``make signoff`` in a fresh clone stopped after 17 minutes: the grade's and release 1.4's layouts, started side by side, both made the grade's patched sources at once. The Makefile now makes both copies before the two layouts start.
+- The first ``make signoff`` in a fresh clone stopped after 17 minutes: the grade's and release 1.4's layouts, started side by side, both made the grade's patched sources at once. The Makefile now makes both copies before the two layouts start (c1f9bed).
+
+Rebuild
+-------
+
+``make signoff THREADS=8`` in a fresh clone of c1f9bed, from an empty build folder, in two calls (16.6 minutes to the stop above, then 3 hours 10.8 minutes in the same build folder; a CI run and other work took part of the machine beside it), rebuilt the final DEFs of release 1.0, ECO 1, releases 1.2 and 1.3 with their recorded checksums (650802d7..., 371a7cd5..., 13dafe97..., c7504f08...) and release 1.4's with the workspace's (06d90aaa...), gave SIGNOFF PASS for ``tsd`` (27 checks), ``tsd-eco1`` (28), ``tsd-compact`` (27), ``tsd-1g25`` (27) and ``tsd-1g25-lp`` (27; lock is not applicable outside the project's workspace), passed all our own checks, and wrote the same figures into ``runs/signoff.csv``.
