@@ -61,7 +61,7 @@ Every release has SIGNOFF PASS from a whole sign-off run and passes all our own 
 
 ## Use
 
-`make ci` is the test command, which CI runs (`.ci/run`). It runs the model's tests, the sign-off command's lock, design, bench, mutant and coverage checks, the failing demonstrations of our own checks, synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks, the equivalence proof and scan shift simulation of the placed netlist, and the early sign-off on the placed DEF. Beside these run the patched model's tests and bench on the patched RTL (`make eco-ci`) with the failing demonstration of the netlist-change derivation, the compact derivative's placement with its target checks and early sign-off (`make compact-ci`), and the chains of the speed grade (`make grade-ci`) and of release 1.4 (`make lowpower-ci`), each within a budget of its own of 22 minutes: the locked bench with mutants and coverage on the release's RTL, its synthesis and placement with the floorplan, pin-position and scan target check and its failing demonstration on a moved pin, and its early sign-off. On 8 threads CI took 20.7 minutes on a fresh clone with release 1.4's chain (acb458b's rules), while a whole sign-off run of another configuration took 8 threads beside it, against 15.8 minutes on a fresh clone of d2bb1de before those rules landed, with two layout runs beside it. On a machine without other work a fresh clone of a6c7770 took 12 minutes with the grade's chain.
+`make ci` is the test command, which CI runs (`.ci/run`). It runs the model's tests, the sign-off command's lock, design, bench, mutant and coverage checks, the failing demonstrations of our own checks, synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks, the equivalence proof and scan shift simulation of the placed netlist, and the early sign-off on the placed DEF. Beside these run the patched model's tests and bench on the patched RTL (`make eco-ci`) with the failing demonstration of the netlist-change derivation, the compact derivative's placement with its target checks and early sign-off (`make compact-ci`), and the chains of the speed grade (`make grade-ci`) and of release 1.4 (`make lowpower-ci`), each within a budget of its own of 22 minutes: the locked bench with mutants and coverage on the release's RTL, its synthesis and placement with the floorplan, pin-position and scan target check and its failing demonstration on a moved pin, and its early sign-off. On 8 threads CI took 15.9 minutes on a fresh clone of a3eb829 with release 1.4's chain and nothing else running, and 20.7 minutes on a fresh clone with the same rules while a whole sign-off run took 8 threads beside it. Before those rules landed a fresh clone of d2bb1de took 15.8 minutes with two layout runs beside it, and a fresh clone of a6c7770 took 12 minutes with the grade's chain on an idle machine.
 
 `make signoff` rebuilds everything to GDS, the release 1.0 layout with the ECO on it and, side by side, the compact derivative, the speed grade and release 1.4, writes the hand-off views of all five (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off of each configuration in turn, which records its figures in `runs/signoff.csv`, and our own checks on each layout. From an empty build folder in a fresh clone of c1f9bed, with all five configurations, it took 3 hours 27 minutes on 8 threads in two calls (run r18): the first stopped after 17 minutes, when the grade's and release 1.4's layouts both made the grade's patched sources, and the second went on in the same build folder once the Makefile made both copies first. A CI run and other work took part of the machine beside it. With four configurations, from c96e43a, it took 2 hours 13 minutes (run r15).
 
