@@ -26,8 +26,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_ROOT) THREADS=$(THREADS) LA
 
 # PATCHED COPY
 build/stamps/grade_src.sha: $(ECO_DESIGN) FORCE
-	@$(STAMP) $@ --text '$(GRADE_PERIOD)' $(ECO_SRC)/rtl $(GRADE_PATCHES) eco/relocate_design.py \
-	  constraints flow/period_sdc.py $(ECO_SRC)/tests/cases/views_top.sdc
+	@$(STAMP) $@ --text '$(GRADE_PERIOD)' $(addprefix $(ECO_SRC)/,rtl model tb doc tests design.json) $(GRADE_PATCHES) \
+	  eco/relocate_design.py constraints flow/period_sdc.py
 
 $(GRADE_DESIGN): build/stamps/grade_src.sha
 	rm -rf $(GRADE_SRC) $(GRADE_CONSTRAINTS)

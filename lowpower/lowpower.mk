@@ -21,7 +21,7 @@ LOWPOWER_MAKE = $(MAKE) --no-print-directory -C $(LOWPOWER_ROOT) THREADS=$(THREA
 
 # PATCHED COPY
 $(LOWPOWER_STAMP): $(GRADE_DESIGN) FORCE
-	@$(STAMP) $@ $(GRADE_SRC)/rtl $(GRADE_SRC)/tests/cases/views_top.sdc $(GRADE_CONSTRAINTS) $(LOWPOWER_PATCHES) \
+	@$(STAMP) $@ $(addprefix $(GRADE_SRC)/,rtl model tb doc tests design.json) $(GRADE_CONSTRAINTS) $(LOWPOWER_PATCHES) \
 	  eco/relocate_design.py
 
 $(LOWPOWER_DESIGN): $(LOWPOWER_STAMP)
