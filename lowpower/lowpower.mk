@@ -58,13 +58,16 @@ include lowpower/checks.mk
 include lowpower/layout_checks.mk
 
 # OWN CHECKS ON RELEASE 1.4
-# The grade's own checks in release 1.4's folder, the gate probe, the grade's case for mutant 107, and the
-# mean clock arrival against release 1.3's, each with its failing case.
+# The grade's own checks in release 1.4's folder, the gate probe, the grade's case for mutant 107, the
+# register reset runs at 2 and 8 lanes, and the mean clock arrival against release 1.3's, each with
+# its failing case.
 lowpower-signoff-own: lowpower-gds lowpower-views lowpower-ir lowpower-ir-liberty build/layout/views/tsd.lef grade-views
 	@failed=""; \
 	$(call GRADE_OWN_CHECKS,$(LOWPOWER_MAKE),$(LOWPOWER_DIR)); \
 	$(MAKE) --no-print-directory lowpower-probe-gates || failed="$$failed gate-probe"; \
 	$(MAKE) --no-print-directory lowpower-probe-distortion || failed="$$failed distortion-probe"; \
+	$(MAKE) --no-print-directory lowpower-reset-lanes || failed="$$failed reset-lanes"; \
+	$(MAKE) --no-print-directory lowpower-reset-lanes-bad || failed="$$failed reset-lanes-bad"; \
 	$(MAKE) --no-print-directory lowpower-arrival-target || failed="$$failed arrival"; \
 	$(MAKE) --no-print-directory lowpower-arrival-target-bad || failed="$$failed arrival-bad"; \
 	if [ -n "$$failed" ]; then echo "lowpower-signoff-own: failed:$$failed"; exit 1; fi; \
