@@ -3,7 +3,7 @@ Integration notes
 
 Hvar-TSD is delivered as one hardened partition. The chip holds four copies, one for each encoder pipeline. These notes are for the integrator. What is seen at the ports and registers is specified in the interface note.
 
-The notes cover releases 1.0, 1.1, 1.2 and 1.3 (Hvar-TSD specification, section Releases). All four have the same ports, clocks and port shares, and releases 1.0 to 1.2 the same core period. Release 1.1 adds the TSIZE_BIAS register, and releases 1.2 and 1.3 have the same function as 1.1. A part marked "release 1.1 and later" applies to 1.1, 1.2 and 1.3. Release 1.1 is an ECO on the routed layout of 1.0 and keeps its outline, pins, power grid and placement. The layout facts in these notes (pin edges, views, read-back, clocks, power grid and scan chains) are those of this shared layout, and the figures were measured on 1.0 unless a figure of 1.1 is given. They do not cover release 1.2, which has a smaller outline, or release 1.3, the speed grade, which runs ``clk`` at 800 ps; each has a section of its own below.
+The notes cover releases 1.0 to 1.4.1 (Hvar-TSD specification, section Releases). All of them have the same ports, clocks and port shares, and releases 1.0 to 1.2 the same core period. Release 1.1 adds the TSIZE_BIAS register, and releases 1.2 to 1.4.1 have the same function as 1.1. A part marked "release 1.1 and later" applies to 1.1 to 1.4.1. Release 1.1 is an ECO on the routed layout of 1.0 and keeps its outline, pins, power grid and placement. The layout facts in these notes (pin edges, views, read-back, clocks, power grid and scan chains) are those of this shared layout, and the figures were measured on 1.0 unless a figure of 1.1 is given. They do not cover release 1.2, which has a smaller outline, release 1.3, the speed grade, which runs ``clk`` at 800 ps, or release 1.4.1, the speed grade with clock gates on its memories and idle register banks and its context port mended against the register reset, which replaces release 1.4. Each has a section of its own below.
 
 Views
 -----
@@ -222,7 +222,7 @@ Resets and start-up
 
 - ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each is synchronized inside, so the top needs no synchronizer. A reset must be held for at least 4 cycles of its clock. While its logic is in reset a port accepts nothing, and the ready outputs rise one cycle after the synchronizer releases.
 - Release both resets, then follow the software sequence below. The order of the two releases does not matter.
-- A core reset alone drops the macroblocks in flight and keeps the register domain, the configuration and every memory. A register reset alone keeps the core running, clears the enable bit, SCALE_BANK and, in release 1.1 and later, TSIZE_BIAS, and lets a macroblock that has started finish its input. The interface note, section Resets, gives every case.
+- A core reset alone drops the macroblocks in flight and keeps the register domain, the configuration and every memory. A register reset alone keeps the core running, clears the enable bit, SCALE_BANK and, in release 1.1 and later, TSIZE_BIAS, and lets a macroblock that has started finish its input. In release 1.4.1 it also holds ``ctx_ready`` low, and a snapshot load in progress finishes on the set it started with. Releases 1.0 to 1.4 carry two faults here, which the release notes list. The interface note, section Resets, gives every case.
 
 Software sequence
 -----------------
@@ -436,18 +436,18 @@ The read-back at a top level (``make grade-views-check``), with the neighbours' 
      - 7.1
      - 16.2
 
-Release 1.4, power recovery
----------------------------
+Release 1.4.1, power recovery
+-----------------------------
 
-Release 1.4 is release 1.3 with a clock gate on every memory clock pin and on 21 register banks that sit idle in most cycles, for the four copies of the 4Kp120 SoC. It is taken in place of release 1.3 with no change at the chip. Its views are built by ``make lowpower-views`` under ``build/lowpower/layout/views/`` and checked by ``make lowpower-views-check``, with the same files and checks as release 1.3's. The read-back at a top level runs at 800 ps with the neighbours balanced to release 1.3's insertion delay. Its figures come from run r18.
+Release 1.4.1 is release 1.3 with a clock gate on every memory clock pin and on 21 register banks that sit idle in most cycles, for the four copies of the 4Kp120 SoC, and with the context port mended against the register reset. It is taken in place of release 1.3 with no change at the chip, and it replaces release 1.4, which has the same gates but carries the two faults that the release notes list. Its views are built by ``make lowpower-views`` under ``build/lowpower/layout/views/`` and checked by ``make lowpower-views-check``, with the same files and checks as release 1.3's. The read-back at a top level runs at 800 ps with the neighbours balanced to release 1.3's insertion delay. Its figures come from run r19.
 
 What is the same as release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Function, ports, registers, software sequence, resets and port shares, with ``clk`` at 800 ps and ``reg_clk`` at 4 ns. Results and cycle counts are release 1.3's: 304 cycles a macroblock at 2 lanes on the workload.
+- Function, ports, registers, software sequence and port shares, with ``clk`` at 800 ps and ``reg_clk`` at 4 ns. Results and cycle counts are release 1.3's: 304 cycles a macroblock at 2 lanes on the workload. Resets are release 1.3's but for the register reset's effect on the context port (section Resets and start-up).
 - Outline, every pin at release 1.0's position, layer and size, and the M8 and M9 supply straps, so the abstract's supply pins are release 1.0's.
 - The grid below M8, the floorplan, the memory places and the port budgets in ps.
-- Insertion delay: the mean register arrivals of both clocks are within 5 ps of release 1.3's at every corner (table below), so a top balanced to release 1.3 needs no change.
+- Insertion delay: the mean register arrivals of ``clk`` are within 3 ps of release 1.3's at every corner and those of ``reg_clk`` within 7 ps (table below), so a top balanced to release 1.3 needs no change.
 
 What differs
 ~~~~~~~~~~~~
@@ -455,25 +455,25 @@ What differs
 - Each of the 16 memory clock pins is driven by its own clock gate in the memory wrapper, with a BUFx12 from the gate to the pins. The gate stands beside the memory's clock pins and takes its clock from a tap of the register tree chosen so that the pins arrive at the mean register arrival. The memories are clocked only in cycles in which they may be read or written.
 - 21 register banks (the scale staging registers, the distortion and quadrant sums, the context port's buffer and commit state, and 16 pipeline stages) have clock gates of their own. Like the unit gates, they open in test mode and take ``scan_en`` as their test enable.
 - The memory gates do not open in shift mode: their test enables are tied low, and they follow their functional enables while the chains shift, since the memories are outside the chains and their contents are undefined after a shift. A test program must not expect a memory to be clocked during shift.
-- The clock roots have delay buffers (one on ``clk``, four on ``reg_clk``) that bring the insertion delays to release 1.3's.
-- Scan chains 0 to 14 hold the flops of ``clk``, within one flop of each other, and chain 15 the 81 flops of ``reg_clk``. ``build/lowpower/layout/scan_chains_cts.txt`` lists every chain in order.
+- The clock roots have delay buffers (one on ``clk``, three on ``reg_clk``) that bring the insertion delays to release 1.3's.
+- Scan chains 0 to 14 hold the flops of ``clk``, 1,141 or 1,142 each, and chain 15 the 81 flops of ``reg_clk``. ``build/lowpower/layout/scan_chains_cts.txt`` lists every chain in order.
 
 Power and current
 ~~~~~~~~~~~~~~~~~
 
-Sign-off's power run of the workload at 800 ps, at TT, over the window in which macroblocks flow (from the first macroblock beat accepted to the last result beat sent, 16,243 to 28,075 ns of the run), gives 43.7 mW a copy, about 62 mA at 0.7 V, against 96.3 mW and 138 mA for release 1.3 over the same window. Four copies draw about 175 mW and 250 mA while macroblocks flow. Over the whole run, with the resets and the register-port set-up of the tables ahead of the traffic, release 1.4 draws 29.6 mW against release 1.3's 85.4 mW. A macroblock costs 10.8 nJ, against 23.7 nJ. The chip's supply budget should use the window's figure.
+Sign-off's power run of the workload at 800 ps, at TT, over the window in which macroblocks flow (from the first macroblock beat accepted to the last result beat sent, 16,243 to 28,075 ns of the run), gives 43.7 mW a copy, about 62 mA at 0.7 V, against 96.3 mW and 138 mA for release 1.3 over the same window. Four copies draw about 175 mW and 250 mA while macroblocks flow. Over the whole run, with the resets and the register-port set-up of the tables ahead of the traffic, release 1.4.1 draws 29.6 mW against release 1.3's 85.4 mW. A macroblock costs 10.8 nJ, against 23.7 nJ. The chip's supply budget should use the window's figure.
 
 The saving's size rests on the kit's fake memory views, which charge each clock edge of a memory the same whether or not it is accessed. A real memory view, whose clock power falls with its chip enable, would show a smaller saving. Both drop figures, as for release 1.3:
 
 - Sign-off's ``ir`` check, which charges each memory its model's power plus 1.5 mW: 0.47% (3.3 mV) on VDD at ``u_snap4_ram`` and 0.58% (4.1 mV) on VSS at ``u_pred_ram``, against 1.30% and 1.54% for release 1.3.
-- Our own IR stage (``make lowpower-ir``), with the specification's 1.5 mW a memory: 0.53% (3.7 mV) on VDD and 0.46% on VSS at 71.0 mW. With each memory at its Liberty power instead (``make lowpower-ir-liberty``, 111 mW): 0.91% and 0.89%. Neither stage uses the workload's activity, so both are much as for release 1.3.
+- Our own IR stage (``make lowpower-ir``), with the specification's 1.5 mW a memory: 0.53% on VDD and 0.73% on VSS. With each memory at its Liberty power instead (``make lowpower-ir-liberty``, 111 mW): 0.91% and 0.89%. Neither stage uses the workload's activity, so both are much as for release 1.3.
 
 The project holds the part to 1.7% on each rail in sign-off's terms, beside sign-off's 2%, so the top keeps at least 1.42% of the 2%.
 
 Clocks
 ~~~~~~
 
-The insertion delay is the mean arrival at the port registers from the clock pin, as sign-off measured it (run r18, release 1.3 from run r15). The 333 port registers of ``clk`` lie within 21.6 ps of that mean at SS, 14.1 ps at TT and 10.8 ps at FF (at most 40 ps), and the 77 of ``reg_clk`` within 3.4 ps.
+The insertion delay is the mean arrival at the port registers from the clock pin, as sign-off measured it (run r19, release 1.3 from run r15). The 333 port registers of ``clk`` lie within 12.0 ps of that mean at SS, 9.8 ps at TT and 8.7 ps at FF (at most 40 ps), and the 77 of ``reg_clk`` within 4.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -482,18 +482,18 @@ The insertion delay is the mean arrival at the port registers from the clock pin
      - SS
      - TT
      - FF
-   * - ``clk``, release 1.4
-     - 327.1 ps
-     - 241.6 ps
-     - 193.5 ps
+   * - ``clk``, release 1.4.1
+     - 332.8 ps
+     - 245.6 ps
+     - 196.6 ps
    * - ``clk``, release 1.3
      - 331.3 ps
      - 243.5 ps
      - 193.7 ps
-   * - ``reg_clk``, release 1.4
-     - 252.8 ps
-     - 186.4 ps
-     - 148.5 ps
+   * - ``reg_clk``, release 1.4.1
+     - 249.6 ps
+     - 183.6 ps
+     - 145.4 ps
    * - ``reg_clk``, release 1.3
      - 254.1 ps
      - 189.2 ps
@@ -502,7 +502,7 @@ The insertion delay is the mean arrival at the port registers from the clock pin
 Interface slacks at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back at a top level (``make lowpower-views-check``), with the neighbours' share of every budget at 800 ps and their registers balanced to release 1.3's insertion delay, gives these slacks in ps. "Block" is flat timing of the partition with its SPEF and its own constraints, "views" is the top with the abstract and the timing model. Every slack is positive on both sides. The tightest are the context port's setup at SS (3.2 ps in the block, 17.8 ps in release 1.3) and the macroblock input's hold at FF (4.2 ps, 7.9 ps in release 1.3).
+The read-back at a top level (``make lowpower-views-check``), with the neighbours' share of every budget at 800 ps and their registers balanced to release 1.3's insertion delay, gives these slacks in ps. "Block" is flat timing of the partition with its SPEF and its own constraints, "views" is the top with the abstract and the timing model. Every slack is positive on both sides. The tightest are the register port's hold at FF (1.4 ps in the block) and the context port's setup at SS (7.7 ps in the block, 17.8 ps in release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -515,64 +515,64 @@ The read-back at a top level (``make lowpower-views-check``), with the neighbour
      - hold, views
    * - macroblock
      - SS
-     - 99.1
-     - 136.3
-     - 32.1
-     - 49.8
+     - 136.8
+     - 164.4
+     - 39.1
+     - 51.3
    * - macroblock
      - FF
-     - 264.1
-     - 285.0
-     - 4.2
-     - 14.0
+     - 277.4
+     - 275.8
+     - 8.9
+     - 14.4
    * - level
      - SS
-     - 162.6
-     - 200.9
-     - 99.1
-     - 109.6
+     - 163.4
+     - 207.2
+     - 64.6
+     - 75.5
    * - level
      - FF
-     - 309.5
-     - 333.5
-     - 33.9
-     - 39.0
+     - 305.7
+     - 331.5
+     - 24.5
+     - 29.2
    * - reconstruction
      - SS
-     - 118.7
-     - 109.3
-     - 57.4
-     - 71.5
+     - 110.8
+     - 127.6
+     - 78.7
+     - 83.8
    * - reconstruction
      - FF
-     - 237.9
-     - 240.9
-     - 23.1
-     - 29.8
+     - 235.9
+     - 246.3
+     - 30.1
+     - 31.8
    * - context
      - SS
-     - 3.2
-     - 41.7
-     - 63.4
-     - 77.8
+     - 7.7
+     - 51.7
+     - 60.7
+     - 70.8
    * - context
      - FF
-     - 130.4
-     - 154.8
+     - 133.7
+     - 160.0
+     - 19.9
+     - 23.9
+   * - register
+     - SS
+     - 1561.5
+     - 1568.9
+     - 23.0
+     - 42.0
+   * - register
+     - FF
+     - 1732.2
+     - 1738.3
+     - 1.4
      - 15.8
-     - 22.8
-   * - register
-     - SS
-     - 1627.4
-     - 1629.9
-     - 28.8
-     - 44.1
-   * - register
-     - FF
-     - 1762.5
-     - 1765.7
-     - 6.1
-     - 18.1
 
 What rests on estimates
 -----------------------

@@ -3,7 +3,7 @@ Hvar-TSD interface
 
 Hvar-TSD takes the original and motion-compensated luma of one inter macroblock at a time, tries the 4x4 and the 8x8 transform, and returns the chosen levels to the entropy coder and the chosen reconstruction to the deblocking filter. This note gives what is seen at the ports and registers. The algorithm behind the outputs is in the specification (Hvar-TSD specification, sections Arithmetic and Rate estimation).
 
-The note covers releases 1.0, 1.1 and 1.2, which the specification lists in its section Releases. Ports, streams and timing are the same in all three. Release 1.1 adds the TSIZE_BIAS register, and release 1.2 has the same function as 1.1. A part marked "release 1.1 and later" therefore applies to 1.1 and 1.2 but not to 1.0.
+The note covers releases 1.0 to 1.4.1, which the specification lists in its section Releases. Ports, streams and port shares are the same in all of them, and releases 1.3 to 1.4.1 run ``clk`` at 800 ps in place of 943 ps. Release 1.1 adds the TSIZE_BIAS register, and releases 1.2 to 1.4 have the same function as 1.1. Release 1.4.1 mends two faults of the context port against a register reset, which the release notes list with the releases that carry them. A part marked "release 1.1 and later" therefore applies to 1.1 to 1.4.1 but not to 1.0, and a part marked "release 1.4.1" to that release only.
 
 Ports
 -----
@@ -26,7 +26,7 @@ Port delays are shares of the period of the port's clock, counted from the mean 
      -
      - south
      -
-     - core clock, 943 ps
+     - core clock, 943 ps (800 ps in releases 1.3 and later)
    * - ``rst_n``
      - in
      - 1
@@ -272,7 +272,7 @@ A macroblock is 32 beats in raster order. Beat ``k`` carries row ``k >> 1`` and 
      - tag
      - returned in the decision beat
 
-A beat with ``mb_first`` set always starts a new macroblock. If it arrives while a macroblock is incomplete, the incomplete one is dropped and produces no output. After a core reset the input stage accepts and drops beats until one has ``mb_first`` set. ``mb_ready`` is low while the core is in reset and while both input buffer halves are in use.
+A beat with ``mb_first`` set always starts a new macroblock. If it arrives while a macroblock is incomplete, the incomplete one is dropped and produces no output. After a core reset the input stage accepts and drops beats until one has ``mb_first`` set. A beat without ``mb_first`` outside a macroblock is dropped. ``mb_ready`` is low while the core is in reset and once both input buffer halves are in use. Because it comes from a flop, up to two beats of the next macroblock can be accepted first, and they wait at the port until a half is free.
 
 New macroblocks are taken only while the enable bit is set and no SCALE_COMMIT waits for the bank that SCALE_BANK selects (see Meeting requests). Once a first beat has been accepted, the unit accepts the rest of that macroblock whatever the enable bit does, so a macroblock that has started always completes its input and releases its scale bank. While new macroblocks are stopped, ``mb_ready`` is high only while the macroblock that started last still needs beats. It can fall for a cycle before the last beat, because ``mb_ready`` comes from a flop and counts a beat that may be on its way. No beat after the 32nd is accepted until new macroblocks are taken again. A beat with ``mb_first`` accepted in that window restarts the macroblock as above and takes the bank that SCALE_BANK selects at that moment, so a waiting commit waits until the source completes a macroblock. A core reset closes the macroblock, and after it a first beat is taken only once new macroblocks are taken again.
 
@@ -339,7 +339,9 @@ The 4x4 set has 11 words (index 0 to 10) and the 8x8 set 9 words (0 to 8). The c
 
 Each set has two banks in its snapshot memory. The committed bank is the one that macroblocks load. A word is written into the other bank. A write of the last word of a set (index 10 or 8) commits that bank and adds one to the set's 8-bit generation, but only if every word of the set has been written since the previous write of the last word (or since the register reset). A return must therefore send the whole set in any order that ends with the last word. A set that is not complete when its last word arrives is discarded: the committed bank and the generation stay as they were, and the next return starts afresh. Macroblocks therefore always load the last complete set, and a return cut by a core reset is either complete or discarded.
 
-``ctx_ready`` comes from a flop, so it counts a word that may be on its way while it is high. It is low while the core is in reset, and it falls when the words in the two-entry input buffer and such a word would fill the buffer. Words wait in the buffer only while an estimator reads the snapshot of their set (11 cycles for the 4x4 set, 9 for the 8x8 set).
+``ctx_ready`` comes from a flop, so it counts a word that may be on its way while it is high. It is low while the core is in reset and, in release 1.4.1, while the register reset holds the context port. It falls when the words in the two-entry input buffer and such a word would fill the buffer. Words wait in the buffer while an estimator reads the snapshot of their set (11 cycles for the 4x4 set, 9 for the 8x8 set) and, in release 1.4.1, while the register reset holds the port.
+
+A load takes the committed bank and its generation with its first word and reads the whole set from that bank (release 1.4.1). A register reset during a load therefore leaves the load on the set it started with, and the decision beat reports that set's generation.
 
 Register port
 -------------
@@ -351,7 +353,7 @@ The register port runs on ``reg_clk`` and uses a four-phase handshake.
 3. The host lowers ``rb_req``, and the unit then lowers ``rb_ack``.
 4. The host raises ``rb_req`` again only after ``rb_ack`` is low.
 
-An access takes about 5 register clock cycles from request to acknowledge with no wait. Every address is acknowledged. An address that is not in the map reads 0 and ignores a write.
+An access with no wait takes 5 or 6 register clock cycles from request to acknowledge. Every address is acknowledged. An address that is not in the map reads 0 and ignores a write. So do the bits that the map does not list.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -367,7 +369,7 @@ An access takes about 5 register clock cycles from request to acknowledge with n
    * - 0x004
      - STATUS
      - read
-     - bit 0 core in reset, bit 1 no macroblock in flight, bits 15:8 4x4 snapshot generation, bits 23:16 8x8 snapshot generation
+     - bit 0 core in reset, bit 1 no macroblock in flight: no beat is held in the unit, and every macroblock has sent its last level and reconstruction beat. Bits 15:8 4x4 snapshot generation, bits 23:16 8x8 snapshot generation
    * - 0x008
      - SCALE_BANK
      - read/write
@@ -448,6 +450,9 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - context return
      - core reset during a return
      - words still in the input buffer when the reset reaches the unit, two or three edges after ``rst_n`` falls, are lost. Words already written stay written, so a return that lost a word is discarded at its last word. Without a load in progress, whether a word is still in the buffer at that edge depends on timing.
+   * - context return and snapshot load (release 1.4.1)
+     - register reset during a return or a load
+     - words in the input buffer wait and are written after the reset. The reset clears the record of words written, so a return that had words written before it is discarded at its last word, and the next whole return commits. A load keeps the bank and generation it took at its first word.
 
 Resets
 ------
@@ -465,7 +470,10 @@ Each reset pin is synchronized into its clock by two flops. ``reg_rst_n`` is als
      - kept, and finished
    * - ``mb_ready``, ``ctx_ready``
      - low during the reset
-     - the macroblock being received is taken to its end. No new macroblock until enable is set again.
+     - the macroblock being received is taken to its end. No new macroblock until enable is set again. ``ctx_ready`` is low during the reset (release 1.4.1).
+   * - context return buffer
+     - words lost
+     - words kept, written after the reset (release 1.4.1). A return that had words written before the reset is discarded at its last word.
    * - input framing
      - waits for a beat with ``mb_first``
      - kept
@@ -482,4 +490,4 @@ Each reset pin is synchronized into its clock by two flops. ``reg_rst_n`` is als
      - kept. See Meeting requests.
      - ``rb_ack`` low. An access in flight may complete or not.
 
-While its logic is in reset a port accepts nothing: ``mb_ready`` and ``ctx_ready`` are low and ``rb_ack`` stays low. The synchronizers end a reset two or three clock edges after the pin is released, and the ready outputs rise one cycle later. A beat or a request presented in the first cycle after the pin is released is held by its source as usual and taken once the port is ready.
+While its logic is in reset a port accepts nothing: ``mb_ready`` and ``ctx_ready`` are low and ``rb_ack`` stays low. For ``ctx_ready`` in a register reset this holds from release 1.4.1 on. The synchronizers end a reset two or three clock edges after the pin is released, and the ready outputs rise one cycle later. A beat or a request presented in the first cycle after the pin is released is held by its source as usual and taken once the port is ready.

@@ -1,7 +1,7 @@
 Hvar-TSD releases
 =================
 
-Hvar-TSD has four releases, each signed off by a whole run of the sign-off command with its own configuration under ``signoff/``. Release 1.0 is the design as specified. Release 1.1 adds ECO 1 on the routed layout of 1.0, and releases 1.2 and 1.3 lay out 1.1's function from the start, on a smaller outline and at 1.25 GHz. The functions and layouts of the releases are given in the Hvar-TSD specification, section Releases, and what the chip's top needs of each in the integration notes.
+Hvar-TSD has six releases, each signed off by a whole run of the sign-off command with its own configuration under ``signoff/``. Release 1.0 is the design as specified. Release 1.1 adds ECO 1 on the routed layout of 1.0, and releases 1.2 and 1.3 lay out 1.1's function from the start, on a smaller outline and at 1.25 GHz. Release 1.4 adds clock gates to 1.3 to save power, and release 1.4.1, which replaces it, mends two faults of the context port against the register reset. The functions and layouts of the releases are given in the Hvar-TSD specification, section Releases, and what the chip's top needs of each in the integration notes.
 
 Unless a row says otherwise, timing is at SS 0.63 V 100 C with 5% OCV and the specification's uncertainties, and hold also at FF. Every figure that goes through a memory rests on its typical-only model and is an estimate.
 
@@ -423,12 +423,107 @@ Its sign-off (``signoff/tsd_1g25_lp.toml``) includes the grade's locked limits u
 
    Release 1.4's placed layout of run r18, drawn by ``make lowpower-floorplan-image`` with the colours of release 1.0's picture. The plan is release 1.3's. The memory gates and their buffers go beside the memories' clock pins in the clock-tree stage, after this picture.
 
-``make lowpower`` lays out release 1.4 in ``build/lowpower`` (layout, views and IR drop), ``make lowpower-ir-liberty`` adds the drop with the memories' Liberty power, ``make lowpower-signoff-own`` runs our own checks on it (the grade's, the gate probe ``make lowpower-probe-gates`` and the mean arrival against release 1.3's ``make lowpower-arrival-target``), and any layout, view or check target of the release runs for it with the prefix ``lowpower-``. ``tools/memory_activity.sh`` counts each memory's accesses and clock pulses a macroblock over the workload's window, and ``lowpower/power_classes.py`` splits a sign-off power run by class.
+Release 1.4's rules are those of release 1.4.1 below, and its layout is rebuilt by them at commit f6947a9.
 
 Open or weak in release 1.4:
+
+- It carries the two faults that release 1.4.1 mends.
 
 - The memory-input hold buffers rose from 207 to 365, most on the write data of ``u_scale_fwd_ram`` and the input memories. The memory clock pins arrive at the mean register arrival and the gated launch registers are on the mean too, so these come from the new placement, not from the tree, and the tree does not fix them (run r18).
 - Setup slack at SS is +6.4 ps, at the context port's input, and hold slack at FF +4.6 ps, at a register-port input.
 - Sign-off's mutant 10, the clock of the context port's buffer gate inverted, survives. A proof of the port's buffer shows it equal at the cycle level, so no bench run can catch it. Control mutants 101 and 107 are release 1.3's 100 and 107, and only our own case catches 107 (``make lowpower-probe-distortion``).
 - The saving rests on the kit's fake memory views, which charge every clock edge the same with or without an access. A real memory view, whose clock power falls with its chip enable, would show less, and every power figure here is an estimate.
 - The placed instances, 64,147, are still 28% above the planned 50,000.
+
+Release 1.4.1, register reset mend
+----------------------------------
+
+Release 1.4.1 is release 1.4 with two faults of the context port mended, laid out again with release 1.4's floorplan, grid, pins and settings and signed off with release 1.4's configuration (``signoff/tsd_1g25_lp.toml``), limits and goals. Patch 7 of ``lowpower/`` changes the RTL and patch 8 adds two checks to the testbench's register reset run, both applied after release 1.4's patches.
+
+.. list-table:: Faults
+   :header-rows: 1
+
+   * - fault
+     - seen at the ports
+     - releases that carry it
+   * - A snapshot load took its bank and generation in every cycle, and a register reset moves both.
+     - A register reset that reaches the core while an estimator reads its snapshot makes the load take words from both banks and report generation 0, so the macroblock is decided with a set that no return sent.
+     - 1.0, 1.1, 1.2, 1.3 and 1.4
+   * - ``ctx_ready`` followed the core reset alone.
+     - In a register reset alone ``ctx_ready`` stays high, and the words of a return sent then are taken and written while the reset holds the write masks clear, so the return is lost without a sign.
+     - 1.0, 1.1, 1.2, 1.3 and 1.4
+
+In release 1.4.1 a load takes the committed bank and its generation with its first word and keeps them to its last, ``ctx_ready`` is low while the register reset holds the port, and words in the return buffer wait until the reset ends (interface note, section Resets). The testbench's ``register_reset`` run checks both at 2 lanes in every bench run, on a case of three snapshot sets (``tests/cases/reset_contexts``) after its own steps, and ``make lowpower-reset-lanes`` runs it at 2 and 8 lanes. On release 1.4's RTL the run fails for both faults at both lane counts (``make lowpower-reset-lanes-bad``). Run r19 records the faults, the mend and the layout.
+
+Figures from the whole sign-off run r19, beside release 1.4's from r18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured (r19)
+     - release 1.4 (r18)
+   * - power over the window, TT, 800 ps
+     - at most 50 mW (goal)
+     - 43.7 mW, 10.8 nJ a macroblock; 29.6 mW over the whole run
+     - 43.7 mW, 10.8 nJ; 29.6 mW
+   * - setup, ``func``, SS
+     - 800 ps, slack at least 0
+     - +11.6 ps (``ctx_data[21]``), TNS 0 (+93.0 ps at TT, +135.5 ps at FF)
+     - +6.4 ps
+   * - hold, ``func``, FF
+     - slack at least 0
+     - +2.1 ps (``rb_wdata[10]``)
+     - +4.6 ps
+   * - setup and hold, ``shift``
+     - 5 ns, slack at least 0
+     - setup +171.2 ps at SS against the 800 ps bound, hold +7.6 ps at FF
+     - +100.4 ps, +9.7 ps
+   * - throughput; front end at 2 lanes
+     - at most 320; within 1 cycle of 302
+     - 304 at 2 lanes, 274 at 8; 302
+     - the same
+   * - outline, pins, straps
+     - release 1.x's
+     - unchanged
+     - unchanged
+   * - mean clock arrival, ``clk`` at SS, TT, FF
+     - within 10 ps of release 1.3's (331.3, 243.5, 193.7)
+     - 332.8, 245.6, 196.6 ps (``reg_clk`` 249.6, 183.6, 145.4)
+     - 327.1, 241.6, 193.5 (252.8, 186.4, 148.5)
+   * - port registers of ``clk``
+     - within 40 ps of the mean
+     - 12.0 ps
+     - 21.6 ps
+   * - static IR drop
+     - at most 2% each rail; own target 1.7%
+     - 0.47% on VDD, 0.58% on VSS
+     - 0.47%, 0.58%
+   * - hold buffers by class
+     - within release 1.3's spread, 3,504 to 4,260
+     - 2,786 after the tree, 3,860 final: 293 memory inputs, 712 scan hops, 740 input ports, 2,115 functional
+     - 3,375, 4,017 (365, 654, 705, 2,293)
+   * - placed instances
+     - release 1.3's 64,323 plus the additions
+     - 64,340 (56,558 at synthesis)
+     - 64,147 (56,145)
+   * - SLVT share, cell list, DRC, LVS, router, equivalence
+     - as release 1.3
+     - 8.6%, clean, clean, proved
+     - 7.3%, clean, clean, proved
+   * - coverage, mutants
+     - 90%; 85% and 70% killed
+     - 99.86%, 99.60%; 28 of 30, 18 of 20
+     - 99.86%, 99.60%; 28 of 30, 18 of 20
+
+``make lowpower`` lays out release 1.4.1 in ``build/lowpower`` (layout, views and IR drop), ``make lowpower-ir-liberty`` adds the drop with the memories' Liberty power, ``make lowpower-signoff-own`` runs our own checks on it (the grade's, the gate probe ``make lowpower-probe-gates``, the register reset runs at 2 and 8 lanes and the mean arrival against release 1.3's ``make lowpower-arrival-target``), and any layout, view or check target of the release runs for it with the prefix ``lowpower-``. ``tools/memory_activity.sh`` counts each memory's accesses and clock pulses a macroblock over the workload's window, and ``lowpower/power_classes.py`` splits a sign-off power run by class.
+
+Open or weak in release 1.4.1:
+
+- Hold slack at FF is +2.1 ps, at a register-port input, and setup slack at SS +11.6 ps, at the context port's input.
+- The synthesized netlist is 413 cells larger than release 1.4's for a change of two flops and a multiplexer, since synthesis restructures the whole netlist when its input changes. The placed instances stay within release 1.4's allowance.
+- The register reset runs try one offset a clock cycle, at one phase of ``reg_clk`` against ``clk``, and check the 4x4 return with the unit idle.
+- Sign-off's mutant 10 survives as in release 1.4, and control mutants 101 and 107 with it (``make lowpower-probe-distortion``).
+- The saving rests on the kit's fake memory views, and every power figure is an estimate.
+- The placed instances, 64,340, are 29% above the planned 50,000.

@@ -29,8 +29,11 @@ Releases
    * - 1.4
      - exactly that of 1.1, with the pipeline changes of release 1.3, memory and register clock gates, and ``clk`` at 800 ps
      - the outline, pins and power grid of release 1.3
+   * - 1.4.1
+     - that of 1.4, with the context port mended against the register reset (section Unit boundaries)
+     - release 1.4's outline, pins, power grid and settings, laid out again
 
-The RTL, reference model and testbench of releases 1.1 to 1.4 are the committed sources with the ECO's patches (``eco/``) applied. The RTL of release 1.3 has the speed grade's patches (``grade/``) applied on top of that, and the RTL of release 1.4 has the power patches (``lowpower/``) on top of release 1.3's. A part of this specification that names no release holds for all five. A part marked "release 1.1 and later" holds for 1.1 to 1.4, and 1.0 does not have it. A part marked "release 1.3" holds for releases 1.3 and 1.4, and a part marked "release 1.4" for that release only. Where a marked part gives another figure for the same thing, such as the core period, a pipeline depth or a slot length, it replaces the unmarked text for its releases.
+The RTL, reference model and testbench of releases 1.1 to 1.4.1 are the committed sources with the ECO's patches (``eco/``) applied. The RTL of release 1.3 has the speed grade's patches (``grade/``) applied on top of that, and the RTL of release 1.4 has the power patches (``lowpower/`` 1 to 6) on top of release 1.3's. Release 1.4.1 adds patch 7 of ``lowpower/`` to the RTL and patch 8 to the testbench. A part of this specification that names no release holds for all six. A part marked "release 1.1 and later" holds for 1.1 to 1.4.1, and 1.0 does not have it. A part marked "release 1.3" holds for releases 1.3 to 1.4.1, a part marked "release 1.4" for 1.4 and 1.4.1, and a part marked "release 1.4.1" for that release only. Where a marked part gives another figure for the same thing, such as the core period, a pipeline depth or a slot length, it replaces the unmarked text for its releases.
 
 Arithmetic
 ----------
@@ -252,7 +255,7 @@ With 2 lanes and ready outputs the output stage of n releases its halves about 8
 Release 1.3 pipeline and slot budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This subsection holds for releases 1.3 and 1.4. The speed grade shortens four paths for the 800 ps clock, and each change keeps the results of release 1.1.
+This subsection holds for releases 1.3 to 1.4.1. The speed grade shortens four paths for the 800 ps clock, and each change keeps the results of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +315,8 @@ The slot figures below were measured in the workload run of the testbench (``+te
      - 17
      - 16
      - 46
+
+These counts do not depend on the content of the macroblocks.
 
 At 2 lanes the front end sets the rate, with 302 cycles and two more before its next start. The estimators start 44 cycles after the front end, and the 8x8 estimator waits until cycle 39 of its slot for the first 8x8 block. From then on it walks at the lanes' pace of one 8x8 block every 64 cycles and reaches the last block at cycle 231, the cycle in which that block is written. The lanes therefore hold up the 8x8 walk by 32 cycles (31 in release 1.1), which makes its slot as long as the front end's.
 
@@ -485,7 +490,7 @@ Signals between units are in the ``clk`` domain and active high. A start is a on
      - 8
      - generation of the snapshot used, valid at done
 
-``tsd_ctx_port`` holds the ``ctx_`` port flops and the two-entry return buffer, owns both snapshot memories, and serves loads, returns and register writes in that order of priority. Each set also keeps a mask of the words written into the uncommitted bank since the last write of its last word. The last word commits only with a full mask, and clears the mask in either case. Bank pointers, generations and masks are reset by the register reset synchronized into ``clk``, so a core reset keeps them. Toward ``tsd_regs`` it has ``snap_req``, ``snap_set``, ``snap_word`` (6), ``snap_data`` (28) and ``snap_ack`` (a pulse when written), and it gives ``gen4`` and ``gen8`` for STATUS.
+``tsd_ctx_port`` holds the ``ctx_`` port flops and the two-entry return buffer, owns both snapshot memories, and serves loads, returns and register writes in that order of priority. Each set also keeps a mask of the words written into the uncommitted bank since the last write of its last word. The last word commits only with a full mask, and clears the mask in either case. Bank pointers, generations and masks are reset by the register reset synchronized into ``clk``, so a core reset keeps them. In release 1.4.1 a load takes its bank and generation with its first word and keeps them to its last, ``ctx_ready`` is low while that reset is high, and return words wait in the buffer until it ends, because the reset moves the bank pointer and clears the masks that would count them. Toward ``tsd_regs`` it has ``snap_req``, ``snap_set``, ``snap_word`` (6), ``snap_data`` (28) and ``snap_ack`` (a pulse when written), and it gives ``gen4`` and ``gen8`` for STATUS.
 
 The top counts the beats of the macroblock that started last as they are accepted at the port. ``mb_ready`` opens for new macroblocks only while the enable bit is set and ``tsd_regs`` does not hold a SCALE_COMMIT for the bank that SCALE_BANK selects (``stop_new``). Otherwise it opens only while that count, plus one for a beat that may be on its way, is below 32. A started macroblock therefore completes its input and releases its scale bank, and a waiting commit cannot be held off for good by new macroblocks.
 
@@ -526,7 +531,7 @@ The front end, both estimators, the decision and the output stage each run on a 
 Release 1.4 memory clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This subsection holds for release 1.4. Every memory clock pin has a clock gate of its own inside the memory wrapper, so that a memory is clocked only in cycles in which it may be read or written. The macros' enable pins keep the enables of release 1.3, so a macro whose clock runs behaves as in release 1.3, and the results and cycle counts are those of release 1.3. The level memories' write enables at 2 lanes are the exception, with one write a word in place of two, and each word is complete in the same cycle as in release 1.3 (section Memories).
+This subsection holds for releases 1.4 and 1.4.1. Every memory clock pin has a clock gate of its own inside the memory wrapper, so that a memory is clocked only in cycles in which it may be read or written. The macros' enable pins keep the enables of release 1.3, so a macro whose clock runs behaves as in release 1.3, and the results and cycle counts are those of release 1.3. The level memories' write enables at 2 lanes are the exception, with one write a word in place of two, and each word is complete in the same cycle as in release 1.3 (section Memories).
 
 .. list-table::
    :header-rows: 1
@@ -667,7 +672,7 @@ The flop-built terms cover these cases, each taken alone.
      - The port flops, the return buffer, the loads and the units restart, so no read and no return is pending. A register write or a commit that was pending stays in flops of the configuration reset, which the core reset leaves alone, and can be served in this cycle, because the port's priority and the commit request are qualified by the core reset itself.
      - ``snap_req`` and the commit requests are high in this cycle. They come from flops that the core reset does not clear, so the gates are open for the first served write.
    * - first cycle after a register reset
-     - The configuration reset clears the pending register write or commit, the write masks, bank pointers and generations. Loads and returns go on, and an access in flight may complete or not, as the interface note says.
+     - The configuration reset clears the pending register write or commit, the write masks, bank pointers and generations. Loads go on, and an access in flight may complete or not, as the interface note says. In release 1.4 returns go on too. In release 1.4.1 a load keeps the bank it took at its first word, and return words wait in the buffer until the reset ends.
      - Only loads and returns open the snapshot gates and only launches the scale gates, until the next access. No gate depends on the ``reg_clk`` side of the register port.
    * - back-pressure on ``lev_`` or ``rec_``
      - The output stage requests a read only while its skid buffer can take the beat, so no read is requested while the port holds it back. The front end and the estimators stop later, at their start conditions.
@@ -803,7 +808,7 @@ The snapshot gates open once more than their memories are read, in the cycle aft
 Release 1.4 register clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This subsection holds for release 1.4. Twenty-one register banks that release 1.3 clocks in every cycle of their unit's clock have a ``tsd_clock_gate`` of their own in the unit that holds them. Five of them hold state that changes in few cycles, and sixteen are pipeline stages of the input stage, the transforms and the reconstruction (1,844 flops). Unlike the memory gates, they follow the rule of section Clock gating. Each enable is ORed with the synchronized reset of its bank's domain (``rst`` for the core reset, ``cfg_rst`` for the configuration reset) and with ``test_mode``, and each test enable is ``scan_en``.
+This subsection holds for releases 1.4 and 1.4.1. Twenty-one register banks that release 1.3 clocks in every cycle of their unit's clock have a ``tsd_clock_gate`` of their own in the unit that holds them. Five of them hold state that changes in few cycles, and sixteen are pipeline stages of the input stage, the transforms and the reconstruction (1,844 flops). Unlike the memory gates, they follow the rule of section Clock gating. Each enable is ORed with the synchronized reset of its bank's domain (``rst`` for the core reset, ``cfg_rst`` for the configuration reset) and with ``test_mode``, and each test enable is ``scan_en``.
 
 A state bank's gate is open in every cycle in which the bank can change. The staging gate opens for every register access, not for staging writes alone, because the address decode is held in ``reg_clk`` flops and would put a clock crossing on the enable. A pipeline stage's gate takes the input of the stage's valid flop, so the stage loads only in the cycles that set its valid. In release 1.3 a stage also captured data in the other cycles, which no reader used, since every reader of a stage is qualified by the stage's valid. A gated stage holds its value in those cycles instead, so the results and cycle counts are those of release 1.3. The reconstruction's wait stage takes the read request, a superset of the grant that sets its valid, so a row that waits while the forward reads hold the port loads the stage without harm.
 

@@ -196,3 +196,13 @@ One row a run that decided something. Timing is at the slow corner in mode ``fun
      - 3 gcell edges one track over the adjusted capacity (12 after the first routes), none over the real one
      - 0 router, 0 deck
      - die 29,310, cells 11,445; 43.7 mW over the window
+   * - r19 register reset mend, release 1.4.1
+     - a2f0110
+     - GDS, whole sign-off run at 800 ps with the 50 mW goal, SIGNOFF PASS
+     - 64,340 without fill, taps or memories (56,558 synthesis)
+     - +11.6 (SS)
+     - 0
+     - +2.1 (FF, func), +7.6 (FF, shift)
+     - 5 gcell edges one track over the adjusted capacity (26 after the first routes), none over the real one
+     - 0 router, 0 deck
+     - die 29,310, cells 11,505; 43.7 mW over the window

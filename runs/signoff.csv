@@ -28,19 +28,19 @@ tsd-1g25,synth_cells,56686
 tsd-1g25,timed_endpoints,90465
 tsd-1g25,wire_length_um,478622
 tsd-1g25-lp,bench_cycles_per_mb,304
-tsd-1g25-lp,cell_area_um2,11445.2
+tsd-1g25-lp,cell_area_um2,11504.6
 tsd-1g25-lp,core_area_um2,27820.7
 tsd-1g25-lp,die_area_um2,29310.5
-tsd-1g25-lp,excepted_endpoints,41028
+tsd-1g25-lp,excepted_endpoints,41076
 tsd-1g25-lp,exceptions,25
-tsd-1g25-lp,hold_slack_ns,0.004552
+tsd-1g25-lp,hold_slack_ns,0.002121
 tsd-1g25-lp,max_delays_ns,0.8
 tsd-1g25-lp,period_ns,0.8
-tsd-1g25-lp,power_mw,43.7087
-tsd-1g25-lp,setup_slack_ns,0.006416
-tsd-1g25-lp,synth_cells,56145
-tsd-1g25-lp,timed_endpoints,89647
-tsd-1g25-lp,wire_length_um,489335
+tsd-1g25-lp,power_mw,43.6731
+tsd-1g25-lp,setup_slack_ns,0.011637
+tsd-1g25-lp,synth_cells,56558
+tsd-1g25-lp,timed_endpoints,89661
+tsd-1g25-lp,wire_length_um,487731
 tsd-compact,bench_cycles_per_mb,303
 tsd-compact,cell_area_um2,10997.1
 tsd-compact,core_area_um2,22844.2
