@@ -57,7 +57,7 @@ lowpower: lowpower-gds lowpower-views lowpower-ir
 include lowpower/checks.mk
 include lowpower/layout_checks.mk
 
-# OWN CHECKS ON RELEASE 1.4
+# OWN CHECKS ON RELEASE 1.4.1
 # The grade's own checks in release 1.4's folder, the gate probe, the grade's case for mutant 107, the
 # register reset runs at 2 and 8 lanes, and the mean clock arrival against release 1.3's, each with
 # its failing case.
@@ -71,7 +71,7 @@ lowpower-signoff-own: lowpower-gds lowpower-views lowpower-ir lowpower-ir-libert
 	$(MAKE) --no-print-directory lowpower-arrival-target || failed="$$failed arrival"; \
 	$(MAKE) --no-print-directory lowpower-arrival-target-bad || failed="$$failed arrival-bad"; \
 	if [ -n "$$failed" ]; then echo "lowpower-signoff-own: failed:$$failed"; exit 1; fi; \
-	echo "lowpower-signoff-own: all own checks passed on release 1.4's layout"
+	echo "lowpower-signoff-own: all own checks passed on release 1.4.1's layout"
 
 # Sign-off's control mutant 107 of release 1.4 is the grade's: the grade's own case must catch its RTL
 # form on release 1.4's RTL too.

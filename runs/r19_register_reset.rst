@@ -132,6 +132,19 @@ Power by class over the window (``lowpower/power_classes.py``, mW): memory clock
 
 Our own checks (``make lowpower-signoff-own``) pass: cell list on all five netlists, SLVT share, floorplan and scan targets, scan shift simulation of all 16 chains, four-state run, throughput, equivalence of the final netlist, views and their read-back at 800 ps against release 1.3's balance, IR stages (0.53% and 0.73% with 1.5 mW a memory, 0.91% and 0.89% with the memories' Liberty power), the gate probe, the distortion case of mutant 107, the register reset run at 2 and 8 lanes with its failing case, and the mean arrivals within 10 ps of release 1.3's (clk 332.8, 245.0 and 195.7 ps by our own measure).
 
+Whole make signoff
+------------------
+
+``make signoff THREADS=8`` in a fresh clone of 8ce9f77, from an empty build folder, in one call with nothing else running, took 2 hours 21 minutes. It rebuilt the final DEFs of releases 1.0 to 1.3 with their recorded checksums (650802d7, 371a7cd5, 13dafe97, c7504f08) and release 1.4.1's with the workspace's (25011757), and gave::
+
+    SIGNOFF PASS tsd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsd-eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsd-compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsd-1g25: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsd-1g25-lp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with every own check passed on all five layouts (the register reset run at 2 and 8 lanes and its failing case among them) and ``runs/signoff.csv`` unchanged. The lock is not applicable outside the workspace. CI (``.ci/run``) took 13.4 minutes on a fresh clone of the same commit with nothing else running.
+
 Not done
 --------
 

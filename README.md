@@ -45,7 +45,7 @@ Release 1.4.1 is signed off in run r19, release 1.3 in run r15 (records in `runs
 
 ## Status
 
-Every release has SIGNOFF PASS from a whole sign-off run and passes all our own checks. Release 1.4.1's run r19 passed 28 checks, the 50 mW power goal included (43.7 mW), on a layout made in 9 minutes, and the bench's register reset run, which checks both faults, fails on release 1.4's RTL and passes on release 1.4.1's at 2 and 8 lanes. A whole `make signoff` of all five configurations in a fresh clone of c1f9bed, from an empty build folder, rebuilt the final DEFs of releases 1.0 to 1.3 with their recorded checksums (650802d7, 371a7cd5, 13dafe97, c7504f08) and release 1.4's with the workspace's (06d90aaa), gave SIGNOFF PASS for all five configurations, passed all our own checks and wrote the same figures into `runs/signoff.csv`.
+Every release has SIGNOFF PASS from a whole sign-off run and passes all our own checks. Release 1.4.1's run r19 passed 28 checks, the 50 mW power goal included (43.7 mW), on a layout made in 9 minutes, and the bench's register reset run, which checks both faults, fails on release 1.4's RTL and passes on release 1.4.1's at 2 and 8 lanes. A whole `make signoff` of all five configurations in a fresh clone of 8ce9f77, from an empty build folder, rebuilt the final DEFs of releases 1.0 to 1.3 with their recorded checksums (650802d7, 371a7cd5, 13dafe97, c7504f08) and release 1.4.1's with the workspace's (25011757), gave SIGNOFF PASS for all five configurations, passed all our own checks and wrote the same figures into `runs/signoff.csv` (run r19).
 
 ## Open
 
@@ -65,9 +65,9 @@ Every release has SIGNOFF PASS from a whole sign-off run and passes all our own 
 
 ## Use
 
-`make ci` is the test command, which CI runs (`.ci/run`). It runs the model's tests, the sign-off command's lock, design, bench, mutant and coverage checks, the failing demonstrations of our own checks, synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks, the equivalence proof and scan shift simulation of the placed netlist, and the early sign-off on the placed DEF. Beside these run the patched model's tests and bench on the patched RTL (`make eco-ci`) with the failing demonstration of the netlist-change derivation, the compact derivative's placement with its target checks and early sign-off (`make compact-ci`), and the chains of the speed grade (`make grade-ci`) and of release 1.4.1 (`make lowpower-ci`), each within a budget of its own of 22 minutes: the locked bench with mutants and coverage on the release's RTL, its synthesis and placement with the floorplan, pin-position and scan target check and its failing demonstration on a moved pin, and its early sign-off. On 8 threads CI took 15.9 minutes on a fresh clone of a3eb829 with release 1.4's chain and nothing else running, and 20.7 minutes on a fresh clone with the same rules while a whole sign-off run took 8 threads beside it. Before those rules landed a fresh clone of d2bb1de took 15.8 minutes with two layout runs beside it, and a fresh clone of a6c7770 took 12 minutes with the grade's chain on an idle machine.
+`make ci` is the test command, which CI runs (`.ci/run`). It runs the model's tests, the sign-off command's lock, design, bench, mutant and coverage checks, the failing demonstrations of our own checks, synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks, the equivalence proof and scan shift simulation of the placed netlist, and the early sign-off on the placed DEF. Beside these run the patched model's tests and bench on the patched RTL (`make eco-ci`) with the failing demonstration of the netlist-change derivation, the compact derivative's placement with its target checks and early sign-off (`make compact-ci`), and the chains of the speed grade (`make grade-ci`) and of release 1.4.1 (`make lowpower-ci`), each within a budget of its own of 22 minutes: the locked bench with mutants and coverage on the release's RTL, its synthesis and placement with the floorplan, pin-position and scan target check and its failing demonstration on a moved pin, and its early sign-off. On 8 threads CI took 13.4 minutes on a fresh clone of 8ce9f77 with release 1.4.1's chain and nothing else running. A fresh clone of a3eb829, with release 1.4's chain, took 15.9 minutes on an earlier machine of the same kind, on which release 1.4's layout took 12 minutes where release 1.4.1's takes 9 here, and 20.7 minutes there while a whole sign-off run took 8 threads beside it.
 
-`make signoff` rebuilds everything to GDS, the release 1.0 layout with the ECO on it and, side by side, the compact derivative, the speed grade and release 1.4.1, writes the hand-off views of all five (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off of each configuration in turn, which records its figures in `runs/signoff.csv`, and our own checks on each layout. From an empty build folder in a fresh clone of c1f9bed, with all five configurations, it took 3 hours 27 minutes on 8 threads in two calls (run r18): the first stopped after 17 minutes, when the grade's and release 1.4's layouts both made the grade's patched sources, and the second went on in the same build folder once the Makefile made both copies first. A CI run and other work took part of the machine beside it. With four configurations, from c96e43a, it took 2 hours 13 minutes (run r15).
+`make signoff` rebuilds everything to GDS, the release 1.0 layout with the ECO on it and, side by side, the compact derivative, the speed grade and release 1.4.1, writes the hand-off views of all five (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off of each configuration in turn, which records its figures in `runs/signoff.csv`, and our own checks on each layout. From an empty build folder in a fresh clone of 8ce9f77, with all five configurations, it took 2 hours 21 minutes on 8 threads in one call with nothing else running (run r19).
 
 Each release's make targets are in the release notes: `make gds views ir` and `make signoff-own` for release 1.0, `make eco-layout` for ECO 1, `make compact` for release 1.2, `make grade` for release 1.3 and `make lowpower` for release 1.4.1, each in a build folder of its own. `make views views-check` writes the hand-off views from the routed layout and reads them back at a top level, as the integration notes describe.
 
