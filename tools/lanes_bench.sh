@@ -8,13 +8,16 @@ PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}
 
 usage() {
   echo "usage: $0 [--source FOLDER] [--lanes \"2 8\"] [--period NS] [--out FOLDER] PLUSARGS..." >&2
+  echo "       $0 [--source FOLDER] [--lanes \"2 8\"] [--period NS] [--out FOLDER] --design FILE" >&2
   echo "  each PLUSARGS is one bench run, for example \"+test=workload +case=workload\"" >&2
+  echo "  --design runs every bench run of a design.json, at its first clock's period unless given" >&2
   exit 2
 }
 
 source_dir=.
 lanes_list="2 8"
 period=
+design=
 out=build/lanes_bench
 while [ $# -gt 0 ]; do
   case $1 in
@@ -22,11 +25,28 @@ while [ $# -gt 0 ]; do
     --lanes) lanes_list=$2; shift 2 ;;
     --period) period=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     -*) usage ;;
     *) break ;;
   esac
 done
 runs=("$@")
+if [ -n "$design" ]; then
+  # Runs come from the design file or the command line, never both.
+  if [ ${#runs[@]} -ne 0 ]; then
+    usage
+  fi
+  list=$(python3 -c '
+import json, sys
+for plusargs in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(plusargs)
+' "$design") && [ -n "$list" ] || { echo "lanes_bench: no bench runs read from $design" >&2; exit 1; }
+  mapfile -t runs <<< "$list"
+  if [ -z "$period" ]; then
+    period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+      "$design") || { echo "lanes_bench: no clock period in $design" >&2; exit 1; }
+  fi
+fi
 if [ ${#runs[@]} -eq 0 ] || [ -z "$lanes_list" ]; then
   usage
 fi
