@@ -74,6 +74,40 @@ check-banned: $(LIB_DIR)/summary.txt
 	@grep -q 'SLVT share 60.0% above 32%' build/checks/banned_vt.log
 	@echo "check-banned: both checks reject $(BANNED_CASE) as expected"
 
+# BENCH AT 4 AND 8 LANES
+# Sign-off's bench, mutant and coverage runs build the RTL at its own 2 lanes, so the front end's code
+# for 4 and 8 lanes runs in none of them. Every bench run of design.json runs again at 4 and 8 lanes,
+# here on the RTL and in each release's rules on its patched copy.
+BENCH_LANES := 4 8
+LANES_FAULT := tests/cases/probes/queue_second_word.patch
+LANES_FAULT_DIR := build/lanes_bench/fault
+
+.PHONY: bench-lanes bench-lanes-bad
+
+bench-lanes:
+	THREADS=$(THREADS) tools/lanes_bench.sh --lanes "$(BENCH_LANES)" --design design.json \
+	  --out build/lanes_bench/release
+
+# A copy of the RTL without the store of the second level word into the empty queue, which exists only
+# at 8 lanes, must pass every run at the design's 2 lanes, as sign-off's bench sees it, and fail at
+# 8 lanes on a level beat.
+bench-lanes-bad:
+	@rm -rf $(LANES_FAULT_DIR); mkdir -p $(LANES_FAULT_DIR)/src/tests
+	@cp -r rtl tb design.json $(LANES_FAULT_DIR)/src/ && cp -r tests/cases $(LANES_FAULT_DIR)/src/tests/
+	@patch -d $(LANES_FAULT_DIR)/src -p1 -s --no-backup-if-mismatch < $(LANES_FAULT) \
+	  || { echo "bench-lanes-bad: $(LANES_FAULT) does not apply to rtl/"; exit 1; }
+	@THREADS=$(THREADS) tools/lanes_bench.sh --source $(LANES_FAULT_DIR)/src --lanes "2 8" --design design.json \
+	  --out $(LANES_FAULT_DIR)/bench > $(LANES_FAULT_DIR)/bench.log 2>&1; status=$$?; \
+	runs=$$(python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	passed2=$$(grep -cE '^2 +pass ' $(LANES_FAULT_DIR)/bench.log); \
+	failed8=$$(grep -cE '^8 +fail ' $(LANES_FAULT_DIR)/bench.log); \
+	level8=$$(cat $(LANES_FAULT_DIR)/bench/8/run*.log | grep -cE '^FAIL .* level beat '); \
+	cat $(LANES_FAULT_DIR)/bench.log | grep -E '^(lanes|2 |8 |LANES)'; \
+	if [ $$status -ne 1 ] || [ "$$passed2" -ne "$$runs" ] || [ "$$failed8" -eq 0 ] || [ "$$level8" -eq 0 ]; then \
+	  echo "bench-lanes-bad: expected all $$runs runs to pass at 2 lanes and a level beat to fail at 8 lanes; got status $$status, $$passed2 passed at 2, $$failed8 failed at 8, $$level8 level beat lines"; \
+	  exit 1; fi; \
+	echo "bench-lanes-bad: $(LANES_FAULT) passes all $$runs runs at 2 lanes and fails $$failed8 at 8 lanes ($$level8 level beat lines)"
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off runs each get their own folder, since a run empties its folder.
 SIGNOFF_CONFIG := signoff/tsd.toml
@@ -93,7 +127,8 @@ ci: $(LIB_DIR)/summary.txt $(ECO_SYNTH_NETLIST)
 	@$(call SIDE_BY_SIDE,ci-release,ci-derivatives,ci_derivatives)
 	@echo "ci: all steps passed"
 
-ci-release: ci-model ci-function check-banned check-targets-bad ci-flow ci-early eco-ci eco-derive-bad
+ci-release: ci-model ci-function bench-lanes bench-lanes-bad check-banned check-targets-bad ci-flow ci-early eco-ci \
+	eco-derive-bad
 
 # The compact derivative's, the speed grade's and release 1.4's chains, side by side.
 ci-derivatives:

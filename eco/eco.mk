@@ -158,3 +158,10 @@ eco-signoff-own: $(ECO_LAYOUT_DIR)/6_final.gds
 eco-ci: $(ECO_DESIGN)
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out build/signoff/ci_eco_bench
+	$(MAKE) --no-print-directory eco-bench-lanes
+
+# Every bench run of the ECO's design.json at 4 and 8 lanes on its RTL, as bench-lanes on release 1.0's.
+.PHONY: eco-bench-lanes
+eco-bench-lanes: $(ECO_DESIGN)
+	THREADS=$(THREADS) tools/lanes_bench.sh --source $(ECO_SRC) --lanes "$(BENCH_LANES)" --design $(ECO_DESIGN) \
+	  --out build/lanes_bench/eco

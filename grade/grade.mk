@@ -116,6 +116,13 @@ grade-ci: $(GRADE_DESIGN) $(GRADE_ROOT)/Makefile
 grade-ci-function:
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out build/signoff/ci_grade_function
+	$(MAKE) --no-print-directory grade-bench-lanes
+
+# Every bench run of the grade's design.json at 4 and 8 lanes on its RTL, as bench-lanes on release 1.0's.
+.PHONY: grade-bench-lanes
+grade-bench-lanes: $(GRADE_DESIGN)
+	THREADS=$(THREADS) tools/lanes_bench.sh --source $(GRADE_SRC) --lanes "$(BENCH_LANES)" --design $(GRADE_DESIGN) \
+	  --out build/lanes_bench/grade
 
 grade-ci-layout: grade-check-targets grade-check-targets-pin-position-bad
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_LAYOUT_DIR)/3_place.def -j $(THREADS) \

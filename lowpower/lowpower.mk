@@ -89,6 +89,14 @@ lowpower-ci: $(LOWPOWER_DESIGN) $(LOWPOWER_ROOT)/Makefile
 lowpower-ci-function:
 	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out build/signoff/ci_lowpower_function
+	$(MAKE) --no-print-directory lowpower-bench-lanes
+
+# Every bench run of release 1.4.1's design.json at 4 and 8 lanes on its RTL, as bench-lanes on release
+# 1.0's.
+.PHONY: lowpower-bench-lanes
+lowpower-bench-lanes: $(LOWPOWER_DESIGN)
+	THREADS=$(THREADS) tools/lanes_bench.sh --source $(LOWPOWER_SRC) --lanes "$(BENCH_LANES)" \
+	  --design $(LOWPOWER_DESIGN) --out build/lanes_bench/lowpower
 
 lowpower-ci-layout: lowpower-check-targets lowpower-check-targets-pin-position-bad
 	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --early $(LOWPOWER_LAYOUT_DIR)/3_place.def -j $(THREADS) \

@@ -65,7 +65,7 @@ Every release has SIGNOFF PASS from a whole sign-off run and passes all our own 
 
 ## Use
 
-`make ci` is the test command, which CI runs (`.ci/run`). It runs the model's tests, the sign-off command's lock, design, bench, mutant and coverage checks, the failing demonstrations of our own checks, synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks, the equivalence proof and scan shift simulation of the placed netlist, and the early sign-off on the placed DEF. Beside these run the patched model's tests and bench on the patched RTL (`make eco-ci`) with the failing demonstration of the netlist-change derivation, the compact derivative's placement with its target checks and early sign-off (`make compact-ci`), and the chains of the speed grade (`make grade-ci`) and of release 1.4.1 (`make lowpower-ci`), each within a budget of its own of 22 minutes: the locked bench with mutants and coverage on the release's RTL, its synthesis and placement with the floorplan, pin-position and scan target check and its failing demonstration on a moved pin, and its early sign-off. On 8 threads CI took 13.4 minutes on a fresh clone of 8ce9f77 with release 1.4.1's chain and nothing else running. A fresh clone of a3eb829, with release 1.4's chain, took 15.9 minutes on an earlier machine of the same kind, on which release 1.4's layout took 12 minutes where release 1.4.1's takes 9 here, and 20.7 minutes there while a whole sign-off run took 8 threads beside it.
+`make ci` is the test command, which CI runs (`.ci/run`). It runs the model's tests, the sign-off command's lock, design, bench, mutant and coverage checks, every bench run of `design.json` again at 4 and 8 lanes (`make bench-lanes`), since sign-off builds the RTL at its own 2 lanes, with its failing demonstration on a fault that only 8 lanes have (`make bench-lanes-bad`), the failing demonstrations of our own checks, synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks, the equivalence proof and scan shift simulation of the placed netlist, and the early sign-off on the placed DEF. Beside these run the patched model's tests and bench on the patched RTL, at 4 and 8 lanes as well (`make eco-ci`), with the failing demonstration of the netlist-change derivation, the compact derivative's placement with its target checks and early sign-off (`make compact-ci`), and the chains of the speed grade (`make grade-ci`) and of release 1.4.1 (`make lowpower-ci`), each within a budget of its own of 22 minutes: the locked bench with mutants and coverage on the release's RTL and every bench run at 4 and 8 lanes, its synthesis and placement with the floorplan, pin-position and scan target check and its failing demonstration on a moved pin, and its early sign-off. On 8 threads CI took 13.4 minutes on a fresh clone of 8ce9f77 with release 1.4.1's chain and nothing else running. A fresh clone of a3eb829, with release 1.4's chain, took 15.9 minutes on an earlier machine of the same kind, on which release 1.4's layout took 12 minutes where release 1.4.1's takes 9 here, and 20.7 minutes there while a whole sign-off run took 8 threads beside it.
 
 `make signoff` rebuilds everything to GDS, the release 1.0 layout with the ECO on it and, side by side, the compact derivative, the speed grade and release 1.4.1, writes the hand-off views of all five (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off of each configuration in turn, which records its figures in `runs/signoff.csv`, and our own checks on each layout. From an empty build folder in a fresh clone of 8ce9f77, with all five configurations, it took 2 hours 21 minutes on 8 threads in one call with nothing else running (run r19).
 
