@@ -206,3 +206,13 @@ One row a run that decided something. Timing is at the slow corner in mode ``fun
      - 5 gcell edges one track over the adjusted capacity (26 after the first routes), none over the real one
      - 0 router, 0 deck
      - die 29,310, cells 11,505; 43.7 mW over the window
+   * - r20 bench at 4 and 8 lanes
+     - 8ee9944
+     - every bench run at 4 and 8 lanes on each release's RTL, and a probe of the 4- and 8-lane level-word code; no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -60,12 +60,13 @@ Every release has SIGNOFF PASS from a whole sign-off run and passes all our own 
 - The input-port hold buffers (740 in release 1.4.1, 691 in release 1.3) make up for the 5% OCV derate on both clock paths, the capture flop's offset from the mean, the 8 ps hold uncertainty and the flop's hold time, since the port budgets count from the mean arrival (run r15, section Correction: input-port hold).
 - Sign-off's `rtl` check leaves some compare points of `u_decide.partial_high` to 20,000 random cycles, and our own equivalence run proves the whole netlist.
 - The specification's limits give `scan_en` no budget in shift mode, so it is bounded like the asynchronous inputs, to one func period from the pin with no hold check.
+- Sign-off's bench, mutant and coverage checks build the RTL at its 2 lanes. CI runs every bench run at 4 and 8 lanes as well on each release's RTL (`make bench-lanes`, run r20), but measures no mutants or coverage there. A probe of the 4- and 8-lane level-word code of the front end left seven one-line changes that no run catches (run r20). Four keep the counts of blocks written at zero and slow the workload to 295 cycles a macroblock at 4 lanes or 289 at 8, against 274 and within the 320 limit; no check holds the workload to the specification's 274 at 8 lanes. Three leave the level write enable or the 8-lane queue count unreset, which by our reasoning no output shows.
 - Mutants 22 (a clock gate's test enable) and 27 (a context reloaded before use) survive in every release and change nothing seen at the ports, as far as we can tell. Their equivalence proofs ended without an answer (`tools/mutant_equiv.sh`).
 - `duplicates` still shows much of the walk of `tsd_rate4` repeated in `tsd_rate8`, and port lists repeated in the bench and the test wrappers.
 
 ## Use
 
-`make ci` is the test command, which CI runs (`.ci/run`). It runs the model's tests, the sign-off command's lock, design, bench, mutant and coverage checks, every bench run of `design.json` again at 4 and 8 lanes (`make bench-lanes`), since sign-off builds the RTL at its own 2 lanes, with its failing demonstration on a fault that only 8 lanes have (`make bench-lanes-bad`), the failing demonstrations of our own checks, synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks, the equivalence proof and scan shift simulation of the placed netlist, and the early sign-off on the placed DEF. Beside these run the patched model's tests and bench on the patched RTL, at 4 and 8 lanes as well (`make eco-ci`), with the failing demonstration of the netlist-change derivation, the compact derivative's placement with its target checks and early sign-off (`make compact-ci`), and the chains of the speed grade (`make grade-ci`) and of release 1.4.1 (`make lowpower-ci`), each within a budget of its own of 22 minutes: the locked bench with mutants and coverage on the release's RTL and every bench run at 4 and 8 lanes, its synthesis and placement with the floorplan, pin-position and scan target check and its failing demonstration on a moved pin, and its early sign-off. On 8 threads CI took 13.4 minutes on a fresh clone of 8ce9f77 with release 1.4.1's chain and nothing else running. A fresh clone of a3eb829, with release 1.4's chain, took 15.9 minutes on an earlier machine of the same kind, on which release 1.4's layout took 12 minutes where release 1.4.1's takes 9 here, and 20.7 minutes there while a whole sign-off run took 8 threads beside it.
+`make ci` is the test command, which CI runs (`.ci/run`). It runs the model's tests, the sign-off command's lock, design, bench, mutant and coverage checks, every bench run of `design.json` again at 4 and 8 lanes (`make bench-lanes`), since sign-off builds the RTL at its own 2 lanes, with its failing demonstration on a fault that only 8 lanes have (`make bench-lanes-bad`), the failing demonstrations of our own checks, synthesis and the layout through detailed placement with the cell-list, SLVT and floorplan checks, the equivalence proof and scan shift simulation of the placed netlist, and the early sign-off on the placed DEF. Beside these run the patched model's tests and bench on the patched RTL, at 4 and 8 lanes as well (`make eco-ci`), with the failing demonstration of the netlist-change derivation, the compact derivative's placement with its target checks and early sign-off (`make compact-ci`), and the chains of the speed grade (`make grade-ci`) and of release 1.4.1 (`make lowpower-ci`), each within a budget of its own of 22 minutes: the locked bench with mutants and coverage on the release's RTL and every bench run at 4 and 8 lanes, its synthesis and placement with the floorplan, pin-position and scan target check and its failing demonstration on a moved pin, and its early sign-off. On 8 threads CI took 12.0 minutes on a fresh clone of 8ee9944, with the bench at 4 and 8 lanes, and nothing else running but one 15-second bench run (run r20), and 13.4 minutes on a fresh clone of 8ce9f77, without it, on an earlier machine of the same kind. A fresh clone of a3eb829, with release 1.4's chain, took 15.9 minutes on an earlier machine of the same kind, on which release 1.4's layout took 12 minutes where release 1.4.1's takes 9 here, and 20.7 minutes there while a whole sign-off run took 8 threads beside it.
 
 `make signoff` rebuilds everything to GDS, the release 1.0 layout with the ECO on it and, side by side, the compact derivative, the speed grade and release 1.4.1, writes the hand-off views of all five (LEF, Liberty and SPEF at three corners, netlists, SDC for each mode and corner), runs the whole sign-off of each configuration in turn, which records its figures in `runs/signoff.csv`, and our own checks on each layout. From an empty build folder in a fresh clone of 8ce9f77, with all five configurations, it took 2 hours 21 minutes on 8 threads in one call with nothing else running (run r19).
 
